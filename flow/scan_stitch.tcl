@@ -98,18 +98,25 @@ for {set chain 0} {$chain < $::env(SCAN_CORE_CHAINS)} {incr chain} {
 }
 lappend chains [chain_order $reg_flops]
 
-# A chain that ends on a synchronizer's first stage puts a crossing on scan_out, so the last
-# other flop is moved to the end.
+# A chain that ends on a synchronizer's first stage puts a crossing on scan_out, and one that ends
+# on a flop without reset leaves scan_out unknown after reset in functional mode. The last flop
+# with a reset that is no first stage is moved to the end.
 set first_stage $::env(SCAN_SYNC_FIRST_STAGE)
+proc may_end_chain {inst first_stage} {
+  if {[regexp $first_stage [string map {\\ {}} [$inst getName]]]} {
+    return 0
+  }
+  expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}
+}
 set ordered {}
 foreach flops $chains {
   set end [expr {[llength $flops] - 1}]
   set index $end
-  while {$index >= 0 && [regexp $first_stage [string map {\\ {}} [[lindex $flops $index 0] getName]]]} {
+  while {$index >= 0 && ![may_end_chain [lindex $flops $index 0] $first_stage]} {
     incr index -1
   }
   if {$index < 0} {
-    error "a chain holds only synchronizer first stages"
+    error "a chain holds no flop with a reset outside the synchronizers"
   }
   if {$index != $end} {
     set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
