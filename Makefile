@@ -13,6 +13,8 @@ export THREADS
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
+-include scripts/clocks.mk
+-include tools/four_state.mk
 
 .PHONY: help
 
