@@ -24,4 +24,33 @@ add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen
 
+# Supply pins only at the west and east ends of the met5 straps, where the chip's rings join them,
+# so that drop analysis feeds the grid there and not along the whole strap.
+set block [ord::get_db_block]
+set met5 [[ord::get_db_tech] findLayer met5]
+set die [$block getDieArea]
+foreach net_name [list $power $ground] {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set ends 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne $met5 || [$box xMin] != [$die xMin] || [$box xMax] != [$die xMax]} {
+        continue
+      }
+      set width [expr {[$box yMax] - [$box yMin]}]
+      foreach x0 [list [$die xMin] [expr {[$die xMax] - $width}]] {
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $met5 $x0 [$box yMin] [expr {$x0 + $width}] [$box yMax]
+        $bpin setPlacementStatus FIRM
+        incr ends
+      }
+    }
+  }
+  puts "$net_name: $ends pins at met5 strap ends"
+}
+
 save_stage
