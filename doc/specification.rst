@@ -172,6 +172,25 @@ skew within 0.7 ns at every corner, because the MAC and buffer-writer trees
 are balanced to it. ``clk_reg`` drives the register port and its
 synchronizers near the south edge.
 
+The ``clk_core`` tree follows the floorplan. A root buffer beside the pin
+drives one wire up the column gap to a hub halfway between the south channel
+and C0. At the hub, one feed buffer for each of the six channels (the south
+channel, C4 to C0) drives a single wire up or down the gap to that channel,
+where a west and an east rib buffer carry the clock along the channel. The
+channels lie nearly evenly about the hub, so the northern and southern feeds
+match in pairs. Every register and SRAM clock pin joins the rib of its
+nearest channel and side, and the tree builder adds the leaf clusters below
+each rib. Clock gates take their clock from a feed of their own for each
+channel, a stage above the ribs, because a gate and the tree behind it add
+about a stage. A last pass adds a delay buffer ahead of each leaf net whose
+registers are clocked more than 0.3 ns ahead of the latest register of the
+tree as built. ``clk_reg`` has a small tree of its own from its pin.
+
+Insertion delay is the late arrival from the clock pin at each register and
+SRAM clock pin, derates included. Skew is the spread of those arrivals over
+one clock at one corner. Both are measured on the routed layout at the slow
+and fast corners in both modes.
+
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. The core reset is also synchronized into
 ``clk_reg`` so that the register side can withdraw an access that the core

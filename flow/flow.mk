@@ -12,7 +12,7 @@ FLOW_MACRO_LIBS = $(foreach lib,$(MACRO_LIB_FILES),$(FLOW_DIR)/lib/$(notdir $(li
 
 FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) tools/place.mk $(FLOW_MACRO_LIBS) $(wildcard $(FLOW_SDC))
 
-.PHONY: floorplan pins pdn scan-swap global-place scan-stitch place global-route \
+.PHONY: floorplan pins pdn scan-swap global-place scan-stitch place global-route cts route finish views \
 	check-floorplan check-floorplan-bad check-route route-report early layout-picture flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -22,7 +22,10 @@ scan-swap: $(FLOW_DIR)/4_scan_swap.odb
 global-place: $(FLOW_DIR)/5_global_place.odb
 scan-stitch: $(FLOW_DIR)/6_scan_stitch.odb
 place: $(FLOW_DIR)/7_detail_place.odb
-global-route: $(FLOW_DIR)/8_global_route.odb
+global-route: $(FLOW_DIR)/9_route_global.odb
+cts: $(FLOW_DIR)/8_clock_tree.odb
+route: $(FLOW_DIR)/10_route_detail.odb
+finish: $(FLOW_DIR)/11_finish.odb
 
 # The SRAM views limit address and mask slew to 0.04 ns, which no cell meets and which stops repair,
 # so the flow reads copies without that limit.
@@ -54,9 +57,28 @@ $(eval $(call flow_stage,4_scan_swap,$(FLOW_DIR)/3_pdn.odb,scan_swap))
 $(eval $(call flow_stage,5_global_place,$(FLOW_DIR)/4_scan_swap.odb,global_place))
 $(eval $(call flow_stage,6_scan_stitch,$(FLOW_DIR)/5_global_place.odb,scan_stitch))
 $(eval $(call flow_stage,7_detail_place,$(FLOW_DIR)/6_scan_stitch.odb,detail_place))
-$(eval $(call flow_stage,8_global_route,$(FLOW_DIR)/7_detail_place.odb,global_route))
+$(eval $(call flow_stage,8_clock_tree,$(FLOW_DIR)/7_detail_place.odb,clock_tree))
+$(eval $(call flow_stage,9_route_global,$(FLOW_DIR)/8_clock_tree.odb,route_global))
+$(eval $(call flow_stage,10_route_detail,$(FLOW_DIR)/9_route_global.odb,route_detail))
+$(eval $(call flow_stage,11_finish,$(FLOW_DIR)/10_route_detail.odb,finish))
 
-$(FLOW_DIR)/8_global_route_congestion.rpt $(FLOW_DIR)/8_global_route.segments: $(FLOW_DIR)/8_global_route.odb
+# hand-off views of the routed block
+FLOW_GDS_LIBS = $(PLATFORM_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach lef,$(MACRO_LEFS),$(PLATFORM_LIBS)/sky130_sram_macros/gds/$(basename $(notdir $(lef))).gds)
+FLOW_LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+$(FLOW_DIR)/11_finish.spef $(FLOW_DIR)/11_finish.v $(FLOW_DIR)/11_finish.sdc: $(FLOW_DIR)/11_finish.odb
+
+$(FLOW_DIR)/psfp.%: $(FLOW_DIR)/11_finish.%
+	cp $< $@
+
+$(FLOW_DIR)/psfp.gds: $(FLOW_DIR)/psfp.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --top psfp --map $(FLOW_LAYER_MAP) \
+	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)) $(addprefix --gds ,$(FLOW_GDS_LIBS)) --out $@
+
+views: $(addprefix $(FLOW_DIR)/psfp.,def v spef sdc gds)
+
+$(FLOW_DIR)/9_route_global_congestion.rpt $(FLOW_DIR)/9_route_global.segments: $(FLOW_DIR)/9_route_global.odb
 
 FLOW_CHECK = $(FLOW_PYTHON) scripts/check_floorplan.py --limits signoff/psfp.limits.toml
 
@@ -82,13 +104,13 @@ check-floorplan-bad:
 	@grep -h '^FAIL macro orientation\|^FAIL west pins\|^ERROR' $(FLOW_DIR)/bad_*.txt
 	@echo "floorplan check: 3 bad inputs rejected"
 
-ROUTE_CUTS = $(FLOW_PYTHON) scripts/route_cuts.py --settings $(FLOW_SETTINGS) --def $(FLOW_DIR)/8_global_route.def \
-  --segments $(FLOW_DIR)/8_global_route.segments --congestion $(FLOW_DIR)/8_global_route_congestion.rpt
+ROUTE_CUTS = $(FLOW_PYTHON) scripts/route_cuts.py --settings $(FLOW_SETTINGS) --def $(FLOW_DIR)/9_route_global.def \
+  --segments $(FLOW_DIR)/9_route_global.segments --congestion $(FLOW_DIR)/9_route_global_congestion.rpt
 
-route-report: $(FLOW_DIR)/8_global_route.odb
+route-report: $(FLOW_DIR)/9_route_global.odb
 	$(ROUTE_CUTS) --map $(FLOW_DIR)/congestion.png --report $(FLOW_DIR)/route_cuts.txt
 
-check-route: $(FLOW_DIR)/8_global_route.odb
+check-route: $(FLOW_DIR)/9_route_global.odb
 	$(ROUTE_CUTS) --show 0 --max-overflow 0
 
 early: $(FLOW_DIR)/7_detail_place.def

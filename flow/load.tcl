@@ -21,9 +21,13 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
   }
 }
 
-read_liberty $::env(SLOW_LIB_FILE)
+# slow and fast corners, with the SRAMs' typical view in both
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB_FILE)
+read_liberty -corner fast $::env(FAST_LIB_FILE)
 foreach lib $::env(FLOW_MACRO_LIBS) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
 }
 
 if {![info exists ::env(FLOW_INPUT_DB)]} {

@@ -4,6 +4,7 @@ TECH_LEF = $(PLATFORM_LIBS)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 SC_LEF = $(PLATFORM_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 MACRO_LEFS = $(PLATFORM_LIBS)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(PLATFORM_LIBS)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 SLOW_LIB_FILE = $(PLATFORM_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB_FILE = $(PLATFORM_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 MACRO_LIB_FILES = $(PLATFORM_LIBS)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(PLATFORM_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 SET_RC_TCL = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
@@ -17,6 +18,7 @@ DIE_AREA = 0 0 1672 2675.2
 CORE_AREA = 10.12 10.88 1661.52 2662.88
 PLACE_SITE = unithd
 UTILIZATION_TARGET = 43.5
+UTILIZATION_TOLERANCE = 1.0
 CELL_AREA_ALLOWANCE_PCT = 29
 REGION_DENSITY_MAX = 55
 MIN_ROUTING_LAYER = met1
@@ -70,3 +72,30 @@ CONB_PADDING = 1
 
 # global route
 GRT_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
+
+# clock tree
+CLOCK_TREE_ROOT = clk_core
+CLOCK_TREE_SMALL = clk_reg
+CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+CLOCK_TREE_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# sign-off holds clock pins to 150 ps at the typical corner, which is about 250 ps at the slow one
+CLOCK_TREE_MAX_SLEW = 0.25
+CLOCK_CLUSTER_SIZE = 30
+CLOCK_CLUSTER_DIAMETER = 80
+CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_2
+CLOCK_BALANCE_MARGIN = 0.3
+CLOCK_BALANCE_ROUNDS = 4
+SETUP_MARGIN = 0.1
+HOLD_MARGIN = 0.05
+
+# routing
+ANTENNA_ITERATIONS = 5
+ANTENNA_ROUNDS = 3
+ANTENNA_MARGIN = 30
+ROUTE_TIME_LIMIT = 900
+
+# finish
+FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+PHYSICAL_ONLY_CELLS = sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*
+EXTRACTION_RULES = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

@@ -1,10 +1,13 @@
 include = "signoff/psfp.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/psfp.v"
-def = "build/flow/psfp.def"
-gds = "build/flow/psfp.gds"
+def = "$flow/psfp.def"
+gds = "$flow/psfp.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

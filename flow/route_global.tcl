@@ -9,10 +9,17 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 set tool_args [expr {[info exists ::env(GLOBAL_ROUTE_TOOL_ARGS)] ? $::env(GLOBAL_ROUTE_TOOL_ARGS) : ""}]
 global_route -verbose -allow_congestion -congestion_report_file $::env(FLOW_OUTPUT)_congestion.rpt {*}$tool_args
 write_global_route_segments $::env(FLOW_OUTPUT).segments
-report_wire_length -summary -global_route
 
+# SRAM input pins carry no antenna values, so the diodes here cover the cell inputs only
+repair_antennas -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+check_antennas
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
 estimate_parasitics -global_routing
+report_wire_length -summary -global_route
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 
 save_stage
