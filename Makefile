@@ -29,6 +29,12 @@ help:
 	@echo "make early        sign-off constraint checks on the placed design"
 	@echo "make check-table-inputs  no table SRAM write input comes from a flop with reset"
 	@echo "make scan-shift   shift a pattern through every scan chain of the placed netlist (about 20 minutes)"
+	@echo "make cts          clock tree, with timing repair after it"
+	@echo "make route        global and detailed routing with antenna repair"
+	@echo "make views        fill, parasitics and the hand-off views (DEF, netlist, SPEF, SDC, GDS)"
+	@echo "make clock-tree   insertion delay and skew of both clock trees on the final layout, every corner and mode"
+	@echo "make four-state-reset  no control output unknown after reset, on the final netlist"
+	@echo "make signoff      everything from a clean build to GDS, the whole sign-off run and the own checks"
 	@echo "make model        protocol models"
 	@echo "make ci           what CI runs"
 
@@ -36,14 +42,44 @@ help:
 # continuous integration: the bench in sign-off, the flow through placement,
 # equivalence of the placed netlist, the early sign-off checks and the floorplan check
 CI_STEPS := test-model signoff-bench synth check-table-inputs check-table-inputs-bad place equivalence-placed early \
-  check-floorplan check-floorplan-bad
+  check-floorplan check-floorplan-bad clock-tree-bad four-state-placed four-state-placed-bad
 
-.PHONY: ci signoff-bench equivalence-placed
+# sign-off: the whole flow from a clean build to GDS, the whole sign-off run, and the checks of the
+# project's own on the routed design
+SIGNOFF_STEPS := views signoff-run check-layout clock-tree four-state-reset scan-shift-final
+
+.PHONY: signoff signoff-run check-layout scan-shift-final
+
+signoff-run: views
+	signoff run signoff/psfp.toml --out $(BUILD)/signoff/psfp
+
+check-layout: views
+	$(FLOW_CHECK) --final --def $(FLOW_DIR)/psfp.def --settings $(FLOW_SETTINGS) --report $(FLOW_DIR)/layout_check.txt
+
+scan-shift-final: views
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/psfp.v
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "FAILED $$step"; failed="$$failed $$step"; }; \
+	done; \
+	echo "signoff steps: $(words $(SIGNOFF_STEPS)), failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+.PHONY: ci signoff-bench equivalence-placed four-state-placed four-state-placed-bad
+
+four-state-placed: place
+	$(MAKE) --no-print-directory four-state-reset FOUR_STATE_NETLIST=$(BUILD)/flow/7_detail_place.v
+
+four-state-placed-bad: place
+	$(MAKE) --no-print-directory four-state-reset-bad FOUR_STATE_NETLIST=$(BUILD)/flow/7_detail_place.v
 
 signoff-bench:
 	signoff run signoff/psfp.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 equivalence-placed: place
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/flow/7_detail_place.v

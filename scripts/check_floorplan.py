@@ -228,16 +228,24 @@ def area(rectangle):
     return (rectangle[2] - rectangle[0]) * (rectangle[3] - rectangle[1])
 
 
-def check_density(masters, core, macro_boxes, cells, settings, report):
+def check_density(masters, core, macro_boxes, cells, settings, report, final):
     core_area = area(core)
     macro_area = sum(area(macro) for macro in macro_boxes)
     cell_boxes = [box(component, masters) for component in cells]
     cell_area = sum(area(cell) for cell in cell_boxes)
     target = float(settings["UTILIZATION_TARGET"])
     utilization = 100 * cell_area / (core_area - macro_area)
-    report.check("utilization", utilization <= target,
-                 f"{cell_area:.0f} um2 of cells over {core_area - macro_area:.0f} um2 = {utilization:.1f}%, "
-                 f"at most {target:g}%")
+    # A placement may stay under the target, which leaves room for the tree and repair. The final
+    # layout must hold the target itself, since the outline is sized to it.
+    if final:
+        tolerance = float(settings["UTILIZATION_TOLERANCE"])
+        report.check("utilization", abs(utilization - target) <= tolerance,
+                     f"{cell_area:.0f} um2 of cells over {core_area - macro_area:.0f} um2 = {utilization:.1f}%, "
+                     f"{target:g}% within {tolerance:g} points")
+    else:
+        report.check("utilization", utilization <= target,
+                     f"{cell_area:.0f} um2 of cells over {core_area - macro_area:.0f} um2 = {utilization:.1f}%, "
+                     f"at most {target:g}%")
     return cell_boxes
 
 
@@ -576,6 +584,7 @@ def main():
     parser.add_argument("--settings", required=True, help="flow settings (make syntax)")
     parser.add_argument("--limits", required=True, help="the specification's limits (TOML)")
     parser.add_argument("--report", help="also write the report to this file")
+    parser.add_argument("--final", action="store_true", help="hold the routed layout to the utilization target")
     args = parser.parse_args()
 
     try:
@@ -611,7 +620,7 @@ def main():
     macros = [component for component in layout.components.values()
               if masters[component.master].cell_class.startswith("BLOCK")]
     macro_boxes = [box(component, masters) for component in macros]
-    cell_boxes = check_density(masters, core, macro_boxes, cells, settings, report)
+    cell_boxes = check_density(masters, core, macro_boxes, cells, settings, report, args.final)
     check_keepouts(cells, cell_boxes, macro_boxes, settings, report)
     rows = None
     if meter_table is not None:

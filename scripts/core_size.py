@@ -15,6 +15,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--cell-area", type=float,
+                        help="standard-cell area of a routed layout in um2, which takes the place of the "
+                             "netlist's cells, scan flops and allowance")
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
@@ -52,6 +55,8 @@ def main():
             scan += (area(twin) - area(name)) * count
     allowance = float(settings["CELL_AREA_ALLOWANCE_PCT"]) / 100 * (cells + scan)
     total = cells + scan + allowance
+    if args.cell_area is not None:
+        total = args.cell_area
     target = float(settings["UTILIZATION_TARGET"]) / 100
     core_area = srams + total / target
 
@@ -87,7 +92,10 @@ def main():
 
     print(f"cells            {sum(counts.values()):8d} instances, {cells:10.0f} um2")
     print(f"scan flops       {scan:10.0f} um2 more")
-    print(f"tree and repair  {allowance:10.0f} um2 ({settings['CELL_AREA_ALLOWANCE_PCT']}% of the scan netlist)")
+    if args.cell_area is None:
+        print(f"tree and repair  {allowance:10.0f} um2 ({settings['CELL_AREA_ALLOWANCE_PCT']}% of the scan netlist)")
+    else:
+        print(f"routed cells     {total:10.0f} um2, taking the place of the above")
     print(f"SRAMs            {srams:10.0f} um2")
     print(f"core at {100 * target:.1f}%   {core_area:10.0f} um2, die {width:.1f} x {ASPECT * width:.1f} um")
     print(f"SRAM rows need   core {least_width:.1f} x {least_height:.1f} um, die at least "
