@@ -111,7 +111,7 @@ for {set level 0} {$level < [llength $levels]} {incr level} {
     if {![dict exists $sinks [list $level $side]]} {
       continue
     }
-    set rib_net [odb::dbNet_create $block clock_rib_${level}_$side]
+    set rib_net [odb::dbNet_create $block clock_channel_${level}_$side]
     set rib_x [expr {$side eq "west" ? $gap_x - 10 : $gap_x + 10}]
     lappend trunk_insts [add_buffer $block $trunk_master clock_rib_${level}_$side $rib_x $level_y $level_net $rib_net]
     foreach iterm [dict get $sinks [list $level $side]] {
@@ -163,6 +163,21 @@ proc leaf_nets {clock} {
   return $nets
 }
 
+# The delay buffer goes ahead of the leaf buffer, so that the leaf buffer still drives the
+# registers and their clock slew stays. A leaf net that a gate or the trunk drives takes it ahead of
+# its registers.
+proc balance_point {net loads} {
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {$master in $::env(CLOCK_TREE_BUFFERS) && ![string match clock_* [get_full_name $cell]]} {
+      return [get_pins [get_full_name $cell]/A]
+    }
+  }
+  return [get_pins [lmap load $loads {lindex $load 0}]]
+}
+
 proc latest_of {loads} {
   tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]
 }
@@ -185,9 +200,8 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     set aim [dict get $aims [get_name $clock]]
     dict for {net loads} [leaf_nets $clock] {
       if {$aim - [latest_of $loads] > $::env(CLOCK_BALANCE_MARGIN)} {
-        set pins [get_pins [lmap load $loads {lindex $load 0}]]
-        insert_buffer -load_pins $pins -buffer_cell $::env(CLOCK_BALANCE_CELL) -buffer_name clock_balance \
-          -net_name clock_balance
+        insert_buffer -load_pins [balance_point $net $loads] -buffer_cell $::env(CLOCK_BALANCE_CELL) \
+          -buffer_name clock_balance -net_name clock_balanced
         incr round_count
       }
     }
