@@ -213,7 +213,10 @@ foreach flops $ordered {
   incr chain
 }
 
-# scan_en tree, one buffer for each SCAN_EN_FANOUT loads in serpentine order, fenced loads apart
+# Trees for scan_en and the resets, one buffer for each TREE_FANOUT loads in serpentine order,
+# fenced loads apart. Without them the resets reached every flop through a chain of repair buffers
+# across the die (14.3 ns from rst_core_n in shift mode, where test_mode takes the pin straight
+# to the flops).
 proc clusters {loads fanout} {
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
@@ -238,6 +241,54 @@ proc clusters {loads fanout} {
   return $found
 }
 
+proc build_tree {block root prefix master fanout} {
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [concat $iterm [center [$iterm getInst]]]
+    }
+  }
+  set level 1
+  while {[llength $loads] > $fanout} {
+    set parts [dict create]
+    foreach load $loads {
+      dict lappend parts [[[lindex $load 0] getInst] getGroup] $load
+    }
+    set next {}
+    dict for {fence part} $parts {
+      foreach members [clusters $part $fanout] {
+        set index [llength $next]
+        set buffer [odb::dbInst_create $block $master "${prefix}_buffer_${level}_$index"]
+        set net [odb::dbNet_create $block "${prefix}_${level}_$index"]
+        [$buffer findITerm X] connect $net
+        if {$fence ne "NULL"} {
+          $fence addInst $buffer
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+          lassign $member iterm x y
+          $iterm disconnect
+          $iterm connect $net
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend next [list [$buffer findITerm A] $x $y]
+      }
+    }
+    puts "$prefix level $level: [llength $next] buffers for [llength $loads] loads"
+    set loads $next
+    incr level
+  }
+  foreach load $loads {
+    [lindex $load 0] connect $root
+  }
+}
+
 # Every SCE pin joins scan_en here, because flops were swapped without it and synthesis ties off
 # the test enable of the clock gates that it infers.
 set scan_enable [port_net $block scan_en]
@@ -248,58 +299,66 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$enable getNet] ne "NULL"} {
-    lappend loose_nets [$enable getNet]
+    lappend loose_nets [[$enable getNet] getName]
     $enable disconnect
   }
   $enable connect $scan_enable
 }
-foreach net [lsort -unique $loose_nets] {
-  drop_unloaded $block $net
-}
-set buffer_master [$db findMaster $::env(SCAN_EN_BUFFER)]
-set fanout $::env(SCAN_EN_FANOUT)
-set loads {}
-foreach iterm [$scan_enable getITerms] {
-  lappend loads [concat $iterm [center [$iterm getInst]]]
-}
-set level 1
-while {[llength $loads] > $fanout} {
-  set parts [dict create]
-  foreach load $loads {
-    dict lappend parts [[[lindex $load 0] getInst] getGroup] $load
+# by name, since dropping one tie cell can take another loose net with it
+foreach name [lsort -unique $loose_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    drop_unloaded $block $net
   }
-  set next {}
-  dict for {fence part} $parts {
-    foreach members [clusters $part $fanout] {
-      set index [llength $next]
-      set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$index"]
-      set net [odb::dbNet_create $block "scan_en_${level}_$index"]
-      [$buffer findITerm X] connect $net
-      if {$fence ne "NULL"} {
-        $fence addInst $buffer
-      }
-      set sum_x 0
-      set sum_y 0
-      foreach member $members {
-        lassign $member iterm x y
-        $iterm disconnect
-        $iterm connect $net
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set x [expr {$sum_x / [llength $members]}]
-      set y [expr {$sum_y / [llength $members]}]
-      $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
-      lappend next [list [$buffer findITerm A] $x $y]
+}
+set buffer_master [$db findMaster $::env(TREE_BUFFER)]
+build_tree $block $scan_enable scan_en $buffer_master $::env(TREE_FANOUT)
+
+# Resets: each flop's reset or set pin is traced back through the buffers that synthesis put in to
+# the net of its synchronizer, those buffers go, and the net gets one tree.
+proc plain_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[regexp {__(clk)?buf_[0-9]+$} $name] && [llength [signal_inputs $inst]] == 1}
+}
+set reset_roots [dict create]
+foreach inst [$block getInsts] {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    while {$driver ne "" && ![string match *BTerm* $driver] && [plain_buffer [$driver getInst]]} {
+      set net [[signal_inputs [$driver getInst]] getNet]
+      set driver [net_driver $net]
+    }
+    dict lappend reset_roots [$net getName] $iterm
+  }
+}
+set index 0
+dict for {name loads} $reset_roots {
+  if {[llength $loads] <= $::env(TREE_FANOUT)} {
+    continue
+  }
+  set root [$block findNet $name]
+  set old_nets {}
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $root} {
+      lappend old_nets [[$iterm getNet] getName]
+      $iterm disconnect
+      $iterm connect $root
     }
   }
-  puts "scan_en level $level: [llength $next] buffers for [llength $loads] loads"
-  set loads $next
-  incr level
-}
-foreach load $loads {
-  [lindex $load 0] connect $scan_enable
+  foreach old [lsort -unique $old_nets] {
+    set net [$block findNet $old]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      drop_unloaded $block $net
+    }
+  }
+  puts "reset net $name: [llength $loads] pins"
+  build_tree $block $root reset_$index $buffer_master $::env(TREE_FANOUT)
+  incr index
 }
 
 save_stage

@@ -465,9 +465,11 @@ def check_scan(layout, masters, settings, report):
                     continue
                 master = masters[layout.components[component].master]
                 outputs = [name for name, view in master.pins.items() if view.direction == "OUTPUT"]
-                if "buf" in master.name and inputs(component) == [pin] and len(outputs) == 1:
+                # buffers and the delay cells that hold repair puts on shift paths
+                if re.search(r"__(clk)?(buf|dly)", master.name) and "inv" not in master.name \
+                        and inputs(component) == [pin] and len(outputs) == 1:
                     following = pin_net.get((component, outputs[0]))
-                    if following and following not in nets and len(nets) < 8:
+                    if following and following not in nets and len(nets) < 32:
                         nets.append(following)
         return nets
 
@@ -549,7 +551,7 @@ def check_scan(layout, masters, settings, report):
                  else "no chain ends on a synchronizer's first stage")
 
     # scan_en may pass buffers and inverters, but must reach each SCE pin in its own polarity
-    fanout = int(settings["SCAN_EN_FANOUT"])
+    fanout = int(settings["TREE_FANOUT"])
     tree = [(layout.pins["scan_en"].net, 0)] if "scan_en" in layout.pins else []
     reached = set()
     inverted = []
@@ -567,10 +569,10 @@ def check_scan(layout, masters, settings, report):
                 continue
             master = masters[layout.components[component].master]
             outputs = [name for name, view in master.pins.items() if view.direction == "OUTPUT"]
-            kind = re.search(r"__(clk)?(buf|inv)_", master.name)
+            kind = re.search(r"__((clk)?(buf|inv|dly)[a-z0-9]*)_", master.name)
             if kind and len(outputs) == 1 and pin_net.get((component, outputs[0])) and len(tree) < 100000:
                 stages += 1
-                tree.append((pin_net[(component, outputs[0])], parity ^ (kind.group(2) == "inv")))
+                tree.append((pin_net[(component, outputs[0])], parity ^ ("inv" in kind.group(1))))
     enables = {component for (component, pin) in pin_net if pin == "SCE"}
     report.check("scan enable tree", enables and widest <= fanout and reached == enables and not inverted,
                  f"{stages} buffers and inverters, largest fanout {widest} (at most {fanout}), "
