@@ -23,6 +23,10 @@ foreach region [$block getRegions] {
 
 # The scan stitch and the long nets between fences leave slew and load faults, such as the scan_en
 # trunk and the request units' room signal to their ports, so they are repaired here.
+# A buffer goes between each port that switches and the logic, as the integrator expects. The
+# buffers come in only now, because the fences of the strips would have kept them from their pins.
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
 if {$timing_driven} {
   estimate_parasitics -placement
   repair_design

@@ -24,8 +24,8 @@ scan-stitch: $(FLOW_DIR)/6_scan_stitch.odb
 place: $(FLOW_DIR)/7_detail_place.odb
 global-route: $(FLOW_DIR)/9_route_global.odb
 cts: $(FLOW_DIR)/8_clock_tree.odb
-route: $(FLOW_DIR)/10_route_detail.odb
-finish: $(FLOW_DIR)/11_finish.odb
+route: $(FLOW_DIR)/11_route_repair.odb
+finish: $(FLOW_DIR)/12_finish.odb
 
 # The SRAM views limit address and mask slew to 0.04 ns, which no cell meets and which stops repair,
 # so the flow reads copies without that limit.
@@ -60,23 +60,27 @@ $(eval $(call flow_stage,7_detail_place,$(FLOW_DIR)/6_scan_stitch.odb,detail_pla
 $(eval $(call flow_stage,8_clock_tree,$(FLOW_DIR)/7_detail_place.odb,clock_tree))
 $(eval $(call flow_stage,9_route_global,$(FLOW_DIR)/8_clock_tree.odb,route_global))
 $(eval $(call flow_stage,10_route_detail,$(FLOW_DIR)/9_route_global.odb,route_detail))
-$(eval $(call flow_stage,11_finish,$(FLOW_DIR)/10_route_detail.odb,finish))
+$(eval $(call flow_stage,11_route_repair,$(FLOW_DIR)/10_route_detail.odb,route_repair))
+$(eval $(call flow_stage,12_finish,$(FLOW_DIR)/11_route_repair.odb,finish))
 
 # hand-off views of the routed block
 FLOW_GDS_LIBS = $(PLATFORM_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
   $(foreach lef,$(MACRO_LEFS),$(PLATFORM_LIBS)/sky130_sram_macros/gds/$(basename $(notdir $(lef))).gds)
 FLOW_LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 
-$(FLOW_DIR)/11_finish.spef $(FLOW_DIR)/11_finish.v $(FLOW_DIR)/11_finish.sdc: $(FLOW_DIR)/11_finish.odb
+$(FLOW_DIR)/12_finish.spef $(FLOW_DIR)/12_finish_min.spef $(FLOW_DIR)/12_finish.v $(FLOW_DIR)/12_finish.sdc: $(FLOW_DIR)/12_finish.odb
 
-$(FLOW_DIR)/psfp.%: $(FLOW_DIR)/11_finish.%
+$(FLOW_DIR)/psfp.%: $(FLOW_DIR)/12_finish.%
+	cp $< $@
+
+$(FLOW_DIR)/psfp_min.spef: $(FLOW_DIR)/12_finish_min.spef
 	cp $< $@
 
 $(FLOW_DIR)/psfp.gds: $(FLOW_DIR)/psfp.def scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py --def $< --top psfp --map $(FLOW_LAYER_MAP) \
 	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)) $(addprefix --gds ,$(FLOW_GDS_LIBS)) --out $@
 
-views: $(addprefix $(FLOW_DIR)/psfp.,def v spef sdc gds)
+views: $(addprefix $(FLOW_DIR)/psfp.,def v spef sdc gds) $(FLOW_DIR)/psfp_min.spef
 
 $(FLOW_DIR)/9_route_global_congestion.rpt $(FLOW_DIR)/9_route_global.segments: $(FLOW_DIR)/9_route_global.odb
 

@@ -11,7 +11,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   if {$violations == 0} {
     break
   }
-  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+  repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 }
 check_antennas

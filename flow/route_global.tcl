@@ -11,7 +11,8 @@ global_route -verbose -allow_congestion -congestion_report_file $::env(FLOW_OUTP
 write_global_route_segments $::env(FLOW_OUTPUT).segments
 
 # SRAM input pins carry no antenna values, so the diodes here cover the cell inputs only
-repair_antennas -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+# diodes alone, since repeaters put in here are never sized for the wires that follow
+repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas
 
 set ::clock_tree_built 1

@@ -26,7 +26,7 @@ MAX_ROUTING_LAYER = met4
 BUFFER_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
 FILTER_TABLE_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
 METER_TABLE_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
-WEST_STRIP = 125
+WEST_STRIP = 140
 # The east strip is wider than the 70 um first planned, because the gather unit's bit slices carry
 # every port's read data up and down it, and the column gap needs less once the requests no longer
 # run down it.
@@ -48,7 +48,7 @@ TAP_DISTANCE = 14
 # pins
 IO_PLACER_H = met3
 IO_PLACER_V = met2
-OUT_PIN_SPAN = 800
+OUT_PIN_SPAN = 1200
 
 # power grid
 POWER_NET = vccd1
@@ -63,11 +63,12 @@ SCAN_CORE_CHAINS = 7
 SCAN_REG_CLOCK = clk_reg
 SCAN_BALANCE_PCT = 1
 SCAN_SYNC_FIRST_STAGE = (^|[.])stage1([^a-z0-9_]|$$)
-SCAN_EN_BUFFER = sky130_fd_sc_hd__buf_4
-SCAN_EN_FANOUT = 24
+TREE_BUFFER = sky130_fd_sc_hd__buf_4
+TREE_FANOUT = 24
 
 # placement
 PLACE_DENSITY = 0.50
+PORT_BUFFER = sky130_fd_sc_hd__buf_4
 CONB_PADDING = 1
 
 # global route
@@ -90,7 +91,6 @@ SETUP_MARGIN = 0.1
 HOLD_MARGIN = 0.05
 
 # routing
-ANTENNA_ITERATIONS = 5
 ANTENNA_ROUNDS = 3
 ANTENNA_MARGIN = 30
 ROUTE_TIME_LIMIT = 900
@@ -98,4 +98,6 @@ ROUTE_TIME_LIMIT = 900
 # finish
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 PHYSICAL_ONLY_CELLS = sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*
-EXTRACTION_RULES = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# the kit's extraction rules that sign-off uses, largest for the slow corner and smallest for the fast
+EXTRACTION_RULES_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+EXTRACTION_RULES_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

@@ -1,0 +1,53 @@
+source flow/load.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+
+# Setup is repaired on wires extracted with the kit's largest resistance and capacitance, and hold
+# on the smallest, as sign-off reads the slow and fast corners.
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MAX) -allow_connection_faults
+report_worst_slack -max
+report_tns
+
+# Slew, load and slack are repaired on the extracted wires. Cells that keep their size are locked
+# while the new and resized ones are legalized, and the routes of the nets that changed are made
+# again.
+set block [ord::get_db_block]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] [[$inst getMaster] getName]
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MIN) -allow_connection_faults
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set locked {}
+dict for {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(CONB_PADDING) -right $::env(CONB_PADDING)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+check_antennas
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MAX) -allow_connection_faults
+report_worst_slack -max
+report_tns
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MIN) -allow_connection_faults
+report_worst_slack -min
+
+save_stage
