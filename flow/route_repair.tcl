@@ -5,8 +5,15 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
 # Setup is repaired on wires extracted with the kit's largest resistance and capacitance, and hold
-# on the smallest, as sign-off reads the slow and fast corners.
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MAX) -allow_connection_faults
+# on the smallest, as sign-off reads the slow and fast corners. The timer takes an extraction only
+# through a SPEF file, and nets that the repair changes are estimated from their global routes.
+proc time_extracted {rules file} {
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  write_spef $file
+  read_spef $file
+}
+estimate_parasitics -global_routing
+time_extracted $::env(EXTRACTION_RULES_MAX) $::env(FLOW_OUTPUT)_max.spef
 report_worst_slack -max
 report_tns
 
@@ -23,7 +30,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MIN) -allow_connection_faults
+time_extracted $::env(EXTRACTION_RULES_MIN) $::env(FLOW_OUTPUT)_min.spef
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set locked {}
@@ -44,10 +51,10 @@ global_route -end_incremental
 detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 check_antennas
 
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MAX) -allow_connection_faults
+time_extracted $::env(EXTRACTION_RULES_MAX) $::env(FLOW_OUTPUT)_max.spef
 report_worst_slack -max
 report_tns
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MIN) -allow_connection_faults
+time_extracted $::env(EXTRACTION_RULES_MIN) $::env(FLOW_OUTPUT)_min.spef
 report_worst_slack -min
 
 save_stage
