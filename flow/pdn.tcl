@@ -19,7 +19,10 @@ add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # SRAM rings, joined where the met5 straps cross their met4 sides
-define_pdn_grid -name sram_grid -voltage_domains CORE -macro -default -grid_over_boundary
+# The core straps stop PDN_MACRO_HALO short of each SRAM, because a met4 strap that ended 0.64 um
+# from the row-1 SRAMs left their top pins no way in and shorted to them.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -default -grid_over_boundary \
+  -halo $::env(PDN_MACRO_HALO)
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen
