@@ -9,10 +9,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# functional mode holds test_mode low, so the reset synchronizers and SRAM chip selects are in use
-set_case_analysis 0 [get_ports test_mode]
-if {![info exists ::scan_en_free] || !$::scan_en_free} {
-  # the layout flow sets scan_en_free so that hold is repaired on the shift paths as well
+# functional mode holds test_mode and scan_en low, so the reset synchronizers and SRAM chip selects
+# are in use
+if {![info exists ::test_pins_free] || !$::test_pins_free} {
+  # The layout flow sets test_pins_free, so that the shift paths get hold repair and the reset
+  # pins' way to the flops past their synchronizers is repaired to the bound below.
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 

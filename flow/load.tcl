@@ -37,12 +37,15 @@ if {![info exists ::env(FLOW_INPUT_DB)]} {
 
 set timing_driven [expr {$::env(FLOW_SDC) ne ""}]
 if {$timing_driven} {
-  # scan_en stays free in the layout so that shift paths get hold repair too
-  set ::scan_en_free 1
+  # test_mode and scan_en stay free in the layout, so that shift paths are repaired too
+  set ::test_pins_free 1
   read_sdc $::env(FLOW_SDC)
   source $::env(SET_RC_TCL)
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# conb_1 beside some cells breaks npc.2, so every legalization keeps it a site apart
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(CONB_PADDING) -right $::env(CONB_PADDING)
 
 # port buffer SRAMs by master and instance path, keyed by port
 proc port_buffers {block} {
