@@ -125,7 +125,6 @@ for {set level 0} {$level < [llength $levels]} {incr level} {
 global_connect
 
 # cells of the trunk are legalized where they stand
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(CONB_PADDING) -right $::env(CONB_PADDING)
 detailed_placement
 foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
@@ -164,18 +163,20 @@ proc leaf_nets {clock} {
 }
 
 # The delay buffer goes ahead of the leaf buffer, so that the leaf buffer still drives the
-# registers and their clock slew stays. A leaf net that a gate or the trunk drives takes it ahead of
-# its registers.
+# registers and their clock slew stays. A leaf net that a gate or the trunk drives, or that also
+# clocks a gate, takes a stronger one ahead of its registers alone, so that the gate keeps its time.
 proc balance_point {net loads} {
+  set registers [get_pins [lmap load $loads {lindex $load 0}]]
   set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-  if {[llength $driver] == 1} {
+  set others [expr {[llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]] - [llength $registers]}]
+  if {[llength $driver] == 1 && $others == 0} {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     if {$master in $::env(CLOCK_TREE_BUFFERS) && ![string match clock_* [get_full_name $cell]]} {
-      return [get_pins [get_full_name $cell]/A]
+      return [list [get_pins [get_full_name $cell]/A] $::env(CLOCK_BALANCE_CELL)]
     }
   }
-  return [get_pins [lmap load $loads {lindex $load 0}]]
+  return [list $registers $::env(CLOCK_BALANCE_LEAF_CELL)]
 }
 
 proc latest_of {loads} {
@@ -200,8 +201,8 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     set aim [dict get $aims [get_name $clock]]
     dict for {net loads} [leaf_nets $clock] {
       if {$aim - [latest_of $loads] > $::env(CLOCK_BALANCE_MARGIN)} {
-        insert_buffer -load_pins [balance_point $net $loads] -buffer_cell $::env(CLOCK_BALANCE_CELL) \
-          -buffer_name clock_balance -net_name clock_balanced
+        lassign [balance_point $net $loads] pins cell
+        insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clock_balance -net_name clock_balanced
         incr round_count
       }
     }

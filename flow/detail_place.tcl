@@ -8,8 +8,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(CONB_PADDING) -right $::env(CONB_PADDING)
 detailed_placement
 
 # The fences go once the cells are legal, so that clock tree and repair buffers can sit among the

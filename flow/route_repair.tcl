@@ -41,7 +41,6 @@ dict for {name master} $placed {
     lappend locked $inst
   }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(CONB_PADDING) -right $::env(CONB_PADDING)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -49,6 +48,17 @@ foreach inst $locked {
 global_connect
 global_route -end_incremental
 detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+
+# rerouted nets can break the antenna rules again
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  set violations [check_antennas]
+  puts "antenna round $round: $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+}
 check_antennas
 
 time_extracted $::env(EXTRACTION_RULES_MAX) $::env(FLOW_OUTPUT)_max.spef

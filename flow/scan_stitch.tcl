@@ -277,6 +277,8 @@ proc build_tree {block root prefix master fanout} {
         set y [expr {$sum_y / [llength $members]}]
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
+        # repair may move the tree's buffers but neither resize nor remove them
+        $buffer setDoNotTouch 1
         lappend next [list [$buffer findITerm A] $x $y]
       }
     }

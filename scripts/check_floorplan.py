@@ -465,11 +465,12 @@ def check_scan(layout, masters, settings, report):
                     continue
                 master = masters[layout.components[component].master]
                 outputs = [name for name, view in master.pins.items() if view.direction == "OUTPUT"]
-                # buffers and the delay cells that hold repair puts on shift paths
-                if re.search(r"__(clk)?(buf|dly)", master.name) and "inv" not in master.name \
+                # buffers, inverters and the delay cells that repair puts on shift paths; the
+                # scan shift run, not this check, follows their polarity
+                if re.search(r"__(clk)?(buf|inv|dly)", master.name) \
                         and inputs(component) == [pin] and len(outputs) == 1:
                     following = pin_net.get((component, outputs[0]))
-                    if following and following not in nets and len(nets) < 32:
+                    if following and following not in nets and len(nets) < 256:
                         nets.append(following)
         return nets
 
