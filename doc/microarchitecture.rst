@@ -92,9 +92,12 @@ Receive path of one port
    ``accept`` is a register, high when one more word of either class, one
    more start and one more end can be taken: at least two free words in the
    express ring, at least two free words in the preemptable region beyond the
-   frame in reception, a free entry in the request queue beyond the end held
-   in the merge unit's output registers, and a free entry in each descriptor
-   queue.
+   frame in reception, at most one request and at most one lookup waiting in
+   the request unit, which leaves room for the start and the end that can
+   still be on their way from the merge unit, and a free entry in each
+   descriptor queue. The request unit's part is taken from its counts alone,
+   so that no path runs from the merge unit through the request unit to
+   ``accept`` in one cycle.
 
    Write side (SRAM port 0). A write from the merge unit goes to the SRAM at
    edge 3 (the merge's registers drive the address adder and the SRAM

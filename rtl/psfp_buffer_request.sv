@@ -254,7 +254,9 @@ module psfp_buffer_request (
   assign rq_gate_open = request_gate[request_head];
   assign rq_entry     = {{(32 - ENTRY_BITS){1'b0}}, request_entry[request_head]};
 
-  // room for two more starts and ends, since two words can be on their way from the merge unit
-  assign room = request_count + 3'(request_push) <= 3'd2 && lookup_count + 3'(lookup_push) <= 3'd2;
+  // Room for two more starts and ends, since two words can be on their way from the merge unit.
+  // The counts alone decide it, one entry early when nothing is pushed, because the push terms put
+  // the merge unit's end registers and this unit on the port's accept path across the die.
+  assign room = request_count <= 3'd1 && lookup_count <= 3'd1;
 
 endmodule
