@@ -50,8 +50,9 @@ SIGNOFF_STEPS := views signoff-run check-layout clock-tree four-state-reset scan
 
 .PHONY: signoff signoff-run check-layout scan-shift-final
 
+# SIGNOFF_RUN_ARGS=--record renews runs/signoff.csv, to be committed after a run that moved the figures
 signoff-run: views
-	signoff run signoff/psfp.toml --out $(BUILD)/signoff/psfp
+	signoff run signoff/psfp.toml --out $(BUILD)/signoff/psfp $(SIGNOFF_RUN_ARGS)
 
 check-layout: views
 	$(FLOW_CHECK) --final --def $(FLOW_DIR)/psfp.def --settings $(FLOW_SETTINGS) --report $(FLOW_DIR)/layout_check.txt
