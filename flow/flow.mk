@@ -13,7 +13,7 @@ FLOW_MACRO_LIBS = $(foreach lib,$(MACRO_LIB_FILES),$(FLOW_DIR)/lib/$(notdir $(li
 FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) tools/place.mk $(FLOW_MACRO_LIBS) $(wildcard $(FLOW_SDC))
 
 .PHONY: floorplan pins pdn scan-swap global-place scan-stitch place global-route cts route finish views \
-	check-floorplan check-floorplan-bad check-route route-report early layout-picture flow-clean FORCE
+	check-floorplan check-floorplan-bad check-route route-report early layout-picture routed-picture flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pins: $(FLOW_DIR)/2_pins.odb
@@ -121,6 +121,10 @@ early: $(FLOW_DIR)/7_detail_place.def
 	signoff run signoff/psfp.toml --early $<
 
 layout-picture: $(FLOW_DIR)/psfp_placed.png
+routed-picture: $(FLOW_DIR)/psfp_routed.png
+
+$(FLOW_DIR)/psfp_routed.png: $(FLOW_DIR)/psfp.gds scripts/gds_png.py
+	$(PYTHON_EXE) scripts/gds_png.py --gds $< --layers $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp $@
 
 $(FLOW_DIR)/psfp_placed.png: $(FLOW_DIR)/7_detail_place.def scripts/layout_png.py scripts/layout_data.py
 	$(FLOW_PYTHON) scripts/layout_png.py --def $< --settings $(FLOW_SETTINGS) $@

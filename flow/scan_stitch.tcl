@@ -242,6 +242,7 @@ proc clusters {loads fanout} {
 }
 
 proc build_tree {block root prefix master fanout} {
+  set buffers {}
   set loads {}
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal]} {
@@ -277,8 +278,7 @@ proc build_tree {block root prefix master fanout} {
         set y [expr {$sum_y / [llength $members]}]
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
-        # repair may move the tree's buffers but neither resize nor remove them
-        $buffer setDoNotTouch 1
+        lappend buffers $buffer
         lappend next [list [$buffer findITerm A] $x $y]
       }
     }
@@ -288,6 +288,11 @@ proc build_tree {block root prefix master fanout} {
   }
   foreach load $loads {
     [lindex $load 0] connect $root
+  }
+
+  # repair may move the tree's buffers but neither resize nor remove them
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
   }
 }
 
