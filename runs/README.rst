@@ -16,9 +16,17 @@ r02 first placement         detailed placement   -3.48     -242.36    +0.19    1
                                                                                                       run
 r03 placement with repair   global route         -0.25     -0.29      +0.18    1,009 tracks           not   531,123 um2
                                                  -3.86 (c)                                            run
+r04 clock tree              clock tree           +0.75     0.00       +0.05    not run                not   not read
+                                                                                                      run
+r05 first whole sign-off    GDS, sign-off        -1.379    -17.21     -0.186   819 tracks (d)         14    556,097 um2
+r06 second whole sign-off   GDS, sign-off        -1.235    not read   +0.111   469 tracks (d)         1     560,780 um2
+                            (e)
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
-the flow. (c) with global-route parasitics. Hold is read with ideal clocks.
-No run has reached the clock tree or detailed routing, so no DRC count
-exists yet.
+the flow. (c) with global-route parasitics. Hold is read with ideal clocks
+up to r03. (d) global route; detailed routing then ended with 76 and 5
+violations. (e) the worst setup figure of r06 is shift-mode recovery; in
+functional mode it is -0.102 ns. From r05 on, slacks and the DRC count
+(markers of the kit's deck) are sign-off's, at the slow corner for setup and
+the worst corner for hold.
