@@ -213,7 +213,10 @@ each port's merge unit while its lane is idle. In test mode the reset
 synchronizers are bypassed from the pins and the SRAM chip selects are held
 inactive. Eight chains are stitched by placement: chains 0 to 6 hold the
 ``clk_core`` flops, balanced within 1%, and chain 7 the ``clk_reg`` flops. No
-chain ends on a synchronizer's first stage.
+chain ends on a synchronizer's first stage, and every chain ends on a flop
+with a reset, so that ``scan_out`` is known after reset in functional mode.
+``scan_en`` and each reset reach their pins through a buffer tree of 24 loads
+a buffer.
 
 Floorplan
 ---------
@@ -238,10 +241,10 @@ The widths add up as follows:
 =================== ========= ==========================================
 part                width     holds
 =================== ========= ==========================================
-west strip          125 um    lane inputs and merge units, fenced by port
+west strip          140 um    lane inputs and merge units, fenced by port
                               beside each port's pins
 SRAM column         683.1 um  port buffers 0, 2, 4, 6 and the filter table
-column gap          59.8 um   vertical wires only
+column gap          44.8 um   vertical wires and the clock trunk
 SRAM column         683.1 um  port buffers 1, 3, 5, 7 and the meter table
 east strip          100 um    gather registers, output and verdict mux
 =================== ========= ==========================================
@@ -274,10 +277,25 @@ their port's SRAM row, and the out pins are interleaved by beat slot. The
 outline is derived again from the routed cell area at RTL freeze, and is
 then revision B's too.
 
+The west strip was first 125 um wide. The first routed layout shorted where
+the strip's wires turn round the west SRAM column into C3 and C4, so the
+strip took 15 um from the gap. The out pins spread over 1,200 um of the east
+edge, and every port that switches has a buffer beside its pin.
+
 Signals route on met1 to met4. Power uses met1 rails, met4 straps and met5
 straps, and reaches each SRAM's ring from met5. The grid is fed at the ends of
 its met5 straps on the west and east edges, and the static drop stays within
-2% per rail with 5 mW for each SRAM.
+2% per rail with 5 mW for each SRAM. The core straps stop 4 um short of every
+SRAM, so that the SRAM pins on its edges can be reached on met4.
+
+RTL freeze
+----------
+
+The RTL of revision A is frozen at commit ``ef2f2a7``, the last change that
+the whole sign-off runs called for (the request unit's room, taken from its
+counts alone). A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, named in its commit message. Revision B's octet
+limit comes as a patch on this RTL.
 
 Revision B
 ----------
