@@ -25,6 +25,41 @@ foreach region [$block getRegions] {
 # buffers come in only now, because the fences of the strips would have kept them from their pins.
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
+# buffer_ports passed over rst_core_n, so every input that still meets logic other than one buffer
+# gets its buffer here; the clock pins feed their trees' root buffers
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$bterm getName] in {clk_core clk_reg}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match "*__buf_*" [$first getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer \
+    -net_name port_buffered
+  puts "port buffer for [$bterm getName]"
+}
+
+# Repair took the buffer of rst_core_n out again, so the buffers at the ports are kept from
+# removal and resizing from here on.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match "*__buf_*" [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 if {$timing_driven} {
   estimate_parasitics -placement
   repair_design

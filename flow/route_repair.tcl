@@ -4,17 +4,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
-# Setup is repaired on wires extracted with the kit's largest resistance and capacitance, and hold
-# on the smallest, as sign-off reads the slow and fast corners. The timer takes an extraction only
-# through a SPEF file, and nets that the repair changes are estimated from their global routes.
-proc time_extracted {rules file} {
-  extract_parasitics -ext_model_file $rules -allow_connection_faults
-  write_spef $file
-  read_spef $file
+# Each corner is timed on its own extraction, the slow one on the kit's largest rules and the fast
+# one on the smallest, as sign-off reads them, so that hold repair sees what it costs in setup. The
+# timer takes an extraction only through a SPEF file, and nets that the repair changes are
+# estimated from their global routes.
+proc time_extracted {output} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MAX) -allow_connection_faults
+  write_spef ${output}_max.spef
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MIN) -allow_connection_faults
+  write_spef ${output}_min.spef
+  read_spef -corner slow ${output}_max.spef
+  read_spef -corner fast ${output}_min.spef
 }
 estimate_parasitics -global_routing
-time_extracted $::env(EXTRACTION_RULES_MAX) $::env(FLOW_OUTPUT)_max.spef
+time_extracted $::env(FLOW_OUTPUT)
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 
 # Slew, load and slack are repaired on the extracted wires. Cells that keep their size are locked
@@ -30,8 +35,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
-time_extracted $::env(EXTRACTION_RULES_MIN) $::env(FLOW_OUTPUT)_min.spef
-report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set locked {}
 dict for {name master} $placed {
@@ -61,10 +64,9 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
 }
 check_antennas
 
-time_extracted $::env(EXTRACTION_RULES_MAX) $::env(FLOW_OUTPUT)_max.spef
+time_extracted $::env(FLOW_OUTPUT)
 report_worst_slack -max
-report_tns
-time_extracted $::env(EXTRACTION_RULES_MIN) $::env(FLOW_OUTPUT)_min.spef
 report_worst_slack -min
+report_tns
 
 save_stage

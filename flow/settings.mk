@@ -81,8 +81,8 @@ CLOCK_TREE_SMALL = clk_reg
 CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 CLOCK_TREE_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-# sign-off holds clock pins to 150 ps at the typical corner, which is about 250 ps at the slow one
-CLOCK_TREE_MAX_SLEW = 0.25
+# sign-off holds clock pins to 150 ps at the typical corner; 250 ps at the slow one gave 158 ps there
+CLOCK_TREE_MAX_SLEW = 0.2
 CLOCK_CLUSTER_SIZE = 30
 CLOCK_CLUSTER_DIAMETER = 80
 CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_2
