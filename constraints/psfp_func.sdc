@@ -19,7 +19,10 @@ if {![info exists ::test_pins_free] || !$::test_pins_free} {
 }
 
 # boundary
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The block's timing views are written without it, since the integrator's drivers replace it.
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [get_ports *]
 
 # derates

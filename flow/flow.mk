@@ -80,7 +80,19 @@ $(FLOW_DIR)/psfp.gds: $(FLOW_DIR)/psfp.def scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py --def $< --top psfp --map $(FLOW_LAYER_MAP) \
 	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)) $(addprefix --gds ,$(FLOW_GDS_LIBS)) --out $@
 
-views: $(addprefix $(FLOW_DIR)/psfp.,def v spef sdc gds) $(FLOW_DIR)/psfp_min.spef
+# LEF abstract and a Liberty model for each corner, each corner in a session of its own
+$(FLOW_DIR)/psfp_slow.lib $(FLOW_DIR)/psfp.lef &: $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/psfp.spef flow/abstract.tcl $(FLOW_SDC)
+	FLOW_INPUT_DB=$< FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" FLOW_SDC=$(FLOW_SDC) FLOW_OUTPUT=$(FLOW_DIR)/psfp \
+	  VIEW_CORNER=slow VIEW_LIB_FILE=$(SLOW_LIB_FILE) VIEW_SPEF=$(FLOW_DIR)/psfp.spef \
+	  $(PLACE_RUN) flow/abstract.tcl > $(FLOW_DIR)/abstract_slow.log 2>&1 || { tail -20 $(FLOW_DIR)/abstract_slow.log; exit 1; }
+
+$(FLOW_DIR)/psfp_fast.lib: $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/psfp_min.spef flow/abstract.tcl $(FLOW_SDC)
+	FLOW_INPUT_DB=$< FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" FLOW_SDC=$(FLOW_SDC) FLOW_OUTPUT=$(FLOW_DIR)/psfp \
+	  VIEW_CORNER=fast VIEW_LIB_FILE=$(FAST_LIB_FILE) VIEW_SPEF=$(FLOW_DIR)/psfp_min.spef \
+	  $(PLACE_RUN) flow/abstract.tcl > $(FLOW_DIR)/abstract_fast.log 2>&1 || { tail -20 $(FLOW_DIR)/abstract_fast.log; exit 1; }
+
+views: $(addprefix $(FLOW_DIR)/psfp.,def v spef sdc gds lef) $(FLOW_DIR)/psfp_min.spef \
+  $(FLOW_DIR)/psfp_slow.lib $(FLOW_DIR)/psfp_fast.lib
 
 $(FLOW_DIR)/9_route_global_congestion.rpt $(FLOW_DIR)/9_route_global.segments: $(FLOW_DIR)/9_route_global.odb
 
