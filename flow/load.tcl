@@ -63,3 +63,18 @@ proc save_stage {} {
   write_db $::env(FLOW_OUTPUT).odb
   write_def $::env(FLOW_OUTPUT).def
 }
+
+# Detailed routing, then rounds of diodes and routing again where long wires break an antenna rule,
+# which they do more often than the global route foretold.
+proc route_in_detail {} {
+  detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    set violations [check_antennas]
+    puts "antenna round $round: $violations nets"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+  }
+}

@@ -50,18 +50,7 @@ foreach inst $locked {
 }
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
-
-# rerouted nets can break the antenna rules again
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-  set violations [check_antennas]
-  puts "antenna round $round: $violations nets"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
-}
+route_in_detail
 check_antennas
 
 time_extracted $::env(FLOW_OUTPUT)
