@@ -65,9 +65,12 @@ proc save_stage {} {
 }
 
 # Detailed routing, then rounds of diodes and routing again where long wires break an antenna rule,
-# which they do more often than the global route foretold.
+# which they do more often than the global route foretold. The router cures antennas with metal
+# bridges alone, because the repeaters that it would add are never sized (antbuf14714 drove a slew
+# of 4.5 ns).
 proc route_in_detail {} {
-  detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+  detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
+    -bridge_antennas
   for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     set violations [check_antennas]
     puts "antenna round $round: $violations nets"
@@ -75,6 +78,7 @@ proc route_in_detail {} {
       break
     }
     repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+    detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
+      -bridge_antennas
   }
 }
