@@ -49,7 +49,7 @@ clock tree          clk_core at ss: 2.724 to 3.503 ns, skew 0.778 ns, both just
                     over their limits; at ff 1.065 to 1.462 ns. clk_reg passes
                     (2.186 to 2.823 ns at ss)
 four-state reset    pass, no control output unknown in 798 cycles after release
-scan shift          see the last section
+scan shift          stopped in make signoff, then passed (see below)
 =================== ============================================================
 
 Causes
@@ -75,29 +75,36 @@ The antenna misses are on nets that the router's own antenna check reads as
 clean on the same database, so the two checkers disagree there. The cause is
 not found yet.
 
-A later partial run
--------------------
+Later partial runs
+------------------
 
 Commits after this run time each corner on its own extraction in the repair
 after routing, aim the tree at 200 ps of slew at the slow corner, buffer every
 switching input that ``buffer_ports`` passes over and keep the port buffers
-from repair. Their layout (build/flow_z, the same RTL) was checked with
-``signoff run --only slack,electrical,antenna,clocks,routing,parasitics``:
+from repair (7b2616c), and let the router cure antennas by metal bridges alone
+(57f287e). Layouts of the same RTL from each were checked with ``signoff run
+--only slack,electrical,antenna,clocks,routing,parasitics``:
 
-======================== ================== ==================
-check                    this run           partial run
-======================== ================== ==================
-setup at ss              -1.7052 ns         met (45 of 45)
-clock pin slew at tt     157.96 ps          met (16 of 16)
-routing                  0 violations       0 violations
-slew over 1.5 ns at ss   35 pins            11 pins
-capacitance at ss        7 pins             2 pins
-antenna                  37 nets            43 nets
-======================== ================== ==================
+======================== ================== ================== ==================
+check                    this run           7b2616c            57f287e
+======================== ================== ================== ==================
+setup at ss              -1.7052 ns         met                met
+clock pin slew at tt     157.96 ps          met                met
+routing                  0 violations       0 violations       0 violations
+slew over 1.5 ns at ss   35 pins            32 pins            29 pins
+worst slew at ss         3.56 ns            4.519 ns           4.51 ns
+                                            (antbuf14714/A)    (load_slew14011/A)
+capacitance at ss        7 pins             11 pins            9 pins
+port without a buffer    rst_core_n         none               none
+antenna                  37 nets            50 nets            46 nets
+======================== ================== ================== ==================
 
-That partial run had the earlier port buffer rule, so ``rst_core_n`` still
-had no buffer there. DRC, LVS and the netlist checks were not run on it, so
-it is not a sign-off of those commits; the next whole run is.
+The slew and load misses that remain sit on nets that the repair after
+routing buffers (``load_slew*``, ``rebuffer*``) and that the router then
+takes further than their estimate, so they need a design rule repair on the
+extracted routes after the last route. DRC, LVS and the netlist checks were
+not run on these layouts, so they are no sign-off of those commits; the next
+whole run is.
 
 Outline at 43.5%
 ----------------
@@ -114,3 +121,19 @@ um). The outline can be fixed for both revisions only with narrower strips
 or gap, which the routing of this layout does not yet show to be possible;
 that is the next floorplan study. Revision B's 8% more logic would fit the
 same outline at about 47%, within its bar of 48%.
+
+Scan shift
+----------
+
+In ``make signoff`` the chain trace stopped at the port buffer of
+``scan_in[5]``, which hold repair had resized to a clock delay buffer:
+
+.. code-block:: text
+
+   FAIL broken chain: scan input of u_regs.access_rdata[20]$_DFFE_PP_ comes
+   from cell input8977 (sky130_fd_sc_hd__clkdlybuf4s50_1) pin X
+
+With the trace taught to pass delay buffers (commit 57f287e), ``make
+scan-shift`` on the same routed netlist shifted 4,312 bits through each of
+the eight chains (1,412 or 1,413 flops on clk_core, 87 on clk_reg) with 0
+mismatches and 0 unknown bits: SCAN PASS.
