@@ -25,32 +25,45 @@ report_tns
 # Slew, load and slack are repaired on the extracted wires. Cells that keep their size are locked
 # while the new and resized ones are legalized, and the routes of the nets that changed are made
 # again.
-set block [ord::get_db_block]
-set placed [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed [$inst getName] [[$inst getMaster] getName]
+proc repair_routed {repairs} {
+  set block [ord::get_db_block]
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] [[$inst getMaster] getName]
+    }
   }
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set locked {}
-dict for {name master} $placed {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  global_route -start_incremental
+  uplevel #0 $repairs
+  set locked {}
+  dict for {name master} $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+  route_in_detail
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+repair_routed {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
-global_connect
-global_route -end_incremental
-route_in_detail
+
+# Nets that this repair buffered can come out of the router longer than their estimate, with slews
+# of up to 4.5 ns, so design rules are repaired once more on the routes as they came out.
+time_extracted $::env(FLOW_OUTPUT)
+repair_routed {
+  repair_design
+}
 check_antennas
 
 time_extracted $::env(FLOW_OUTPUT)

@@ -82,27 +82,29 @@ Commits after this run time each corner on its own extraction in the repair
 after routing, aim the tree at 200 ps of slew at the slow corner, buffer every
 switching input that ``buffer_ports`` passes over and keep the port buffers
 from repair (7b2616c), and let the router cure antennas by metal bridges alone
-(57f287e). Layouts of the same RTL from each were checked with ``signoff run
---only slack,electrical,antenna,clocks,routing,parasitics``:
+(57f287e), and repair design rules once more on the routes as they came out
+(the commit after 57f287e). Layouts of the same RTL from each were checked
+with ``signoff run --only slack,electrical,antenna,clocks,routing,parasitics``:
 
-======================== ================== ================== ==================
-check                    this run           7b2616c            57f287e
-======================== ================== ================== ==================
-setup at ss              -1.7052 ns         met                met
-clock pin slew at tt     157.96 ps          met                met
-routing                  0 violations       0 violations       0 violations
-slew over 1.5 ns at ss   35 pins            32 pins            29 pins
-worst slew at ss         3.56 ns            4.519 ns           4.51 ns
-                                            (antbuf14714/A)    (load_slew14011/A)
-capacitance at ss        7 pins             11 pins            9 pins
-port without a buffer    rst_core_n         none               none
-antenna                  37 nets            50 nets            46 nets
-======================== ================== ================== ==================
+======================== ================== ================== ================== ==================
+check                    this run           7b2616c            57f287e            second DRV repair
+======================== ================== ================== ================== ==================
+setup at ss              -1.7052 ns         met                met                met
+clock pin slew at tt     157.96 ps          met                met                met
+routing                  0 violations       0 violations       0 violations       0 violations
+slew over 1.5 ns at ss   35 pins            32 pins            29 pins            16 pins
+worst slew at ss         3.56 ns            4.519 ns           4.51 ns            3.926 ns
+                                            (antbuf14714/A)    (load_slew14011/A) (load_slew14672/A)
+capacitance at ss        7 pins             11 pins            9 pins             4 pins
+port without a buffer    rst_core_n         none               none               none
+antenna                  37 nets            50 nets            46 nets            46 nets
+======================== ================== ================== ================== ==================
 
-The slew and load misses that remain sit on nets that the repair after
-routing buffers (``load_slew*``, ``rebuffer*``) and that the router then
-takes further than their estimate, so they need a design rule repair on the
-extracted routes after the last route. DRC, LVS and the netlist checks were
+The slew and load misses sit on nets that the repair after routing buffers
+(``load_slew*``, ``rebuffer*``) and that the router then takes further than
+their estimate. A second design rule repair on the routes as they came out
+halved them (17 slew and 12 load faults found and repaired), and the rest
+came back with its own routes. DRC, LVS and the netlist checks were
 not run on these layouts, so they are no sign-off of those commits; the next
 whole run is.
 
