@@ -22,6 +22,10 @@ r05 first whole sign-off    GDS, sign-off        -1.379    -17.21     -0.186   8
 r06 second whole sign-off   GDS, sign-off        -1.235    not read   +0.111   469 tracks (d)         1     560,780 um2
                             (e)
 r07 make signoff, clean     GDS, sign-off        -1.705    -39.18     +0.108   not read (f)           4     566,465 um2
+r07 partial, 7b2616c        GDS, partial (g)     met       0.00       met      not read (f)           not   not read
+                                                                                                      run
+r07 partial, f974b9d        GDS, partial (g)     met       0.00       met      not read (f)           not   not read
+                                                                                                      run
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -29,6 +33,7 @@ the flow. (c) with global-route parasitics. Hold is read with ideal clocks
 up to r03. (d) global route; detailed routing then ended with 76 and 5
 violations. (e) the worst setup figure of r06 is shift-mode recovery; in
 functional mode it is -0.102 ns. (f) detailed routing ended with 0
-violations. From r05 on, slacks and the DRC count
+violations. (g) sign-off's slack, electrical, antenna, clocks, routing and
+parasitics checks alone, recorded in r07. From r05 on, slacks and the DRC count
 (markers of the kit's deck) are sign-off's, at the slow corner for setup and
 the worst corner for hold.
