@@ -10,7 +10,11 @@ include tools/place.mk
 
 FLOW_MACRO_LIBS = $(foreach lib,$(MACRO_LIB_FILES),$(FLOW_DIR)/lib/$(notdir $(lib)))
 
-FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) tools/place.mk $(FLOW_MACRO_LIBS) $(wildcard $(FLOW_SDC))
+FLOW_SC_LEF = $(FLOW_DIR)/lef/$(notdir $(SC_LEF))
+FLOW_MACRO_LEFS = $(foreach lef,$(MACRO_LEFS),$(FLOW_DIR)/lef/$(notdir $(lef)))
+
+FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) tools/place.mk $(FLOW_MACRO_LIBS) $(FLOW_SC_LEF) $(FLOW_MACRO_LEFS) \
+  $(wildcard $(FLOW_SDC))
 
 .PHONY: floorplan pins pdn scan-swap global-place scan-stitch place global-route cts route finish views \
 	check-floorplan check-floorplan-bad check-route route-report early layout-picture routed-picture flow-clean FORCE
@@ -33,6 +37,20 @@ $(FLOW_DIR)/lib/%.lib: $(PLATFORM_LIBS)/sky130_sram_macros/lib/%.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
+# The kit's cell LEF gives the diode a gate area as well as its diffusion, which halves the antenna
+# ratios that the router's check reads on a net with a diode. Sign-off's cell LEF gives the diode no
+# gate area, so the flow reads a copy without it.
+$(FLOW_SC_LEF): $(SC_LEF)
+	@mkdir -p $(@D)
+	awk '/^MACRO /{macro = $$2} !(macro == "sky130_fd_sc_hd__diode_2" && /ANTENNAGATEAREA/)' $< > $@
+
+# The SRAM LEFs have no antenna values, so nets into them would pass the router's check whatever
+# their length. Each input pin gets the gate area of a small cell input, and sign-off reads the same
+# copies.
+$(FLOW_DIR)/lef/%.lef: $(PLATFORM_LIBS)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{print} /DIRECTION INPUT/{print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
+
 # A stage runs again only when the content of its inputs changes, because its .sum file is rewritten
 # only then.
 define flow_stage
@@ -44,7 +62,8 @@ $(FLOW_DIR)/$(1).sum: $(2) flow/$(3).tcl $(FLOW_COMMON) FORCE
 $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(FLOW_DIR)/$(1).sum
 	@start=$$$$(date +%s); \
 	FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(wildcard $(FLOW_SDC)) \
-	  FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" FLOW_OUTPUT=$(FLOW_DIR)/$(1) $(if $(filter %.odb,$(2)),FLOW_INPUT_DB=$(2)) \
+	  FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
+	  FLOW_SC_LEF=$(FLOW_SC_LEF) FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_OUTPUT=$(FLOW_DIR)/$(1) $(if $(filter %.odb,$(2)),FLOW_INPUT_DB=$(2)) \
 	  $(PLACE_RUN) flow/$(3).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { rm -f $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def; tail -20 $(FLOW_DIR)/$(1).log; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/runtime.txt

@@ -15,8 +15,8 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
   read_db $::env(FLOW_INPUT_DB)
 } else {
   read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(MACRO_LEFS) {
+  read_lef $::env(FLOW_SC_LEF)
+  foreach lef $::env(FLOW_MACRO_LEFS) {
     read_lef $lef
   }
 }

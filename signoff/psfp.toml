@@ -11,9 +11,13 @@ gds = "$flow/psfp.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# the kit's LEF with a gate area on each input pin, which the flow writes and routes to
+lef = "$flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# the kit's LEF with a gate area on each input pin, which the flow writes and routes to
+lef = "$flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[mode]]
 name = "func"
