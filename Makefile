@@ -26,6 +26,7 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make global-route  global route of the placed design, with its congestion report"
 	@echo "make check-route  fails while global route overflows"
+	@echo "make crossings    nets across each SRAM row and column against the tracks there"
 	@echo "make early        sign-off constraint checks on the placed design"
 	@echo "make check-table-inputs  no table SRAM write input comes from a flop with reset"
 	@echo "make scan-shift   shift a pattern through every scan chain of the placed netlist (about 20 minutes)"

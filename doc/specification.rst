@@ -233,20 +233,33 @@ holds the two tables and the engine. Rows face each other in pairs, so that
 each SRAM's write side faces a write channel and its read side a read
 channel. No region's cell density may exceed 55%.
 
-The first outline was sized from the first synthesis (47,005 cells) with an
-allowance of 29% for scan, trees and repair. It is a die of 1672 x 2675.2 um
-(core 1651.4 x 2652.0 um, 4.38 mm2), which leaves 1.63 mm2 beside the SRAMs.
-The widths add up as follows:
+The outline is fixed at RTL freeze by the specification's limits: a die of
+at most 4,150,000 um2, which is 43.5% for the routed cell area of
+566,465 um2 beside 2,751,559 um2 of SRAM. On the row and site grid it is a
+die of 1610.36 x 2574.56 um with a core of 1589.76 x 2551.36 um. Revision B
+keeps it, with every pin.
+
+The channels, not the strips, bind. A cut through an SRAM row offers about
+three vertical tracks per micron of strip or gap (met2 and most of met4),
+and the placed design needs at most 150 nets across the west strip, 94
+across the east strip and 76 across the gap, so those widths follow from the
+cells that they hold. A channel offers about three horizontal tracks per
+micron (met3, and half of met1 beside the cells), and about 300 nets span an
+SRAM column in each write channel, because the write address and control
+pins sit on the SRAM's west edge and its data pins along the west third of
+the write edge. The counts come from ``scripts/crossings.tcl`` and are listed
+in the run records. The widths now stand as follows:
 
 =================== ========= ==========================================
 part                width     holds
 =================== ========= ==========================================
-west strip          140 um    lane inputs and merge units, fenced by port
-                              beside each port's pins
+west strip          95.2 um   lane inputs and merge units, fenced by port
+                              beside each port's pins, reaching 260 um
+                              into the channel beside them
 SRAM column         683.1 um  port buffers 0, 2, 4, 6 and the filter table
-column gap          44.8 um   vertical wires and the clock trunk
+column gap          28.1 um   vertical wires and the clock trunk
 SRAM column         683.1 um  port buffers 1, 3, 5, 7 and the meter table
-east strip          100 um    gather registers, output and verdict mux
+east strip          100.3 um  gather registers, output and verdict mux
 =================== ========= ==========================================
 
 and the heights, from the south:
@@ -254,33 +267,34 @@ and the heights, from the south:
 =================== ========== ==========================================
 part                height     holds
 =================== ========== ==========================================
-south channel       84 um      engine, lookup, registers, request units
+south channel       70.2 um    engine, lookup, registers, request units
 table row           416.5 um   filter table, engine logic, meter table
-C4                  94 um      read side of the tables, read capture 6, 7
+C4                  80.3 um    read side of the tables, read capture 6, 7
 rows 6-7, 4-5       416.5 um   port buffers, facing C3 with their write side
-C3                  128.6 um   write control of ports 4 to 7
-C2                  66.5 um    read capture of ports 2 to 5
+C3                  114.8 um   write control of ports 4 to 7
+C2                  45.8 um    read capture of ports 2 to 5
 rows 2-3, 0-1       416.5 um   port buffers, facing C1 with their write side
-C1                  128.6 um   write control of ports 0 to 3
-C0                  67.7 um    read capture of ports 0 and 1
+C1                  114.8 um   write control of ports 0 to 3
+C0                  42.9 um    read capture of ports 0 and 1
 =================== ========== ==========================================
+
+This floorplan does not yet route: its global route overflows by about
+10,000 tracks, in the write channels, C4, the south channel and over the
+SRAMs (run record r08). The outline of the first layouts was 1672 x 2675.2 um
+with a west strip of 140 um, a gap of 44.8 um, write channels of 128.6 um and
+read channels of 66.5 um, and it routed clean at 34.8% utilization.
 
 SRAM top edges sit 0.8 um above a multiple of 6.9 um, a grid that routes into
 their top pins, and each SRAM has a 6 um keep-out. The read channels hold
 little more than the read capture, so global placement keeps them to 25%
-density. Soft blockages of 30 um cover the mouths of the channels where they
-meet the strips and the gap. The request units of all ports are fenced
-beside the engine, because in the first placement each port's requests and
-lookups crossed every SRAM row below it, and a cut through a row offers only
-863 vertical tracks (the strips and the gap). Lane pins lie in the band of
-their port's SRAM row, and the out pins are interleaved by beat slot. The
-outline is derived again from the routed cell area at RTL freeze, and is
-then revision B's too.
-
-The west strip was first 125 um wide. The first routed layout shorted where
-the strip's wires turn round the west SRAM column into C3 and C4, so the
-strip took 15 um from the gap. The out pins spread over 1,200 um of the east
-edge, and every port that switches has a buffer beside its pin.
+density, except at their west ends where the lane fences reach. Soft
+blockages of 30 um cover the mouths of the channels where they meet the
+strips and the gap. The request units of all ports are fenced beside the
+engine, because in the first placement each port's requests and lookups
+crossed every SRAM row below it. Lane pins lie in the band of their port's
+SRAM row, and the out pins are interleaved by beat slot and spread over
+1,200 um of the east edge. Every port that switches has a buffer beside its
+pin.
 
 Signals route on met1 to met4. Power uses met1 rails, met4 straps and met5
 straps, and reaches each SRAM's ring from met5. The grid is fed at the ends of

@@ -76,8 +76,8 @@ set placements [list \
 # channels share the height that is left, less a grid step for each row, and C0 takes the rest.
 set read_channel $::env(READ_CHANNEL)
 set table_channel $::env(TABLE_CHANNEL)
-set write_channel [expr {($core_y1 - $table_top - 4 * $buffer_height - 2 * $read_channel - $table_channel) / 2.0
-                         - 2 * $top_pitch}]
+set write_channel [expr {($core_y1 - $table_top - 4 * $buffer_height - $read_channel - $::env(NORTH_CHANNEL)
+                          - $table_channel) / 2.0 - 2 * $top_pitch}]
 set row_top $table_top
 foreach row {3 2 1 0} {
   set channel [expr {$row == 3 ? $table_channel : $row % 2 ? $read_channel : $write_channel}]
@@ -252,26 +252,29 @@ if {$::env(MOUTH_BLOCKAGE) > 0} {
 }
 
 # Read channels hold little more than the read capture, so their density is capped to keep each
-# port's other logic on the write side of its SRAM.
+# port's other logic on the write side of its SRAM. The west ends, where the lane fences reach, are
+# left out.
 set read_channels [list [list $top(0) $core_y1] [list $top(2) $bottom(1)] [list $south_top $bottom(3)]]
 if {$::env(READ_CHANNEL_DENSITY) < 100} {
   foreach span $read_channels {
     lassign $span channel_bottom channel_top
-    create_blockage -region [list $west_x $channel_bottom [expr {$east_x + $buffer_width}] $channel_top] \
-      -max_density $::env(READ_CHANNEL_DENSITY)
+    create_blockage -region [list [expr {$west_x + $::env(WEST_REACH)}] $channel_bottom \
+      [expr {$east_x + $buffer_width}] $channel_top] -max_density $::env(READ_CHANNEL_DENSITY)
   }
 }
 
 guide_region $block south [list $core_x0 $core_y0 $core_x1 $south_top] $regions
 
-# Each port's lanes and merge unit stay in the stretch of the west strip where its pins are: the
-# upper half of its SRAM row's band for the west port, the lower half for the east one.
+# Each port's lanes and merge unit stay in the stretch of the west strip where its pins are (the
+# upper half of its SRAM row's band for the west port, the lower half for the east one) and reach
+# into the channel beside it.
 for {set row 0} {$row < 4} {incr row} {
   set band_top [expr {$row == 0 ? $core_y1 : [on_row [expr {($bottom([expr {$row - 1}]) + $top($row)) / 2.0}]]}]
   set band_bottom [expr {$row == 3 ? $south_top : [on_row [expr {($bottom($row) + $top([expr {$row + 1}])) / 2.0}]]}]
   set middle [on_row [expr {($band_top + $band_bottom) / 2.0}]]
-  guide_region $block west_[expr {2 * $row}] [list $core_x0 $middle $west_x $band_top] $regions
-  guide_region $block west_[expr {2 * $row + 1}] [list $core_x0 $band_bottom $west_x $middle] $regions
+  set reach [expr {$west_x + $::env(WEST_REACH)}]
+  guide_region $block west_[expr {2 * $row}] [list $core_x0 $middle $reach $band_top] $regions
+  guide_region $block west_[expr {2 * $row + 1}] [list $core_x0 $band_bottom $reach $middle] $regions
 }
 guide_region $block east_strip [list [expr {$east_x + $buffer_width}] $buffer_bottom $core_x1 $core_y1] $regions
 

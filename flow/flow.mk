@@ -17,7 +17,7 @@ FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) tools/place.mk $(FLOW_MACRO_LIBS) $
   $(wildcard $(FLOW_SDC))
 
 .PHONY: floorplan pins pdn scan-swap global-place scan-stitch place global-route cts route finish views \
-	check-floorplan check-floorplan-bad check-route route-report early layout-picture routed-picture flow-clean FORCE
+	check-floorplan check-floorplan-bad check-route route-report crossings early layout-picture routed-picture flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pins: $(FLOW_DIR)/2_pins.odb
@@ -144,6 +144,10 @@ ROUTE_CUTS = $(FLOW_PYTHON) scripts/route_cuts.py --settings $(FLOW_SETTINGS) --
 
 route-report: $(FLOW_DIR)/9_route_global.odb
 	$(ROUTE_CUTS) --map $(FLOW_DIR)/congestion.png --report $(FLOW_DIR)/route_cuts.txt
+
+# nets across each SRAM row and column against the tracks there, on the global placement
+crossings: $(FLOW_DIR)/5_global_place.odb
+	CROSSINGS_DB=$< $(PLACE_RUN) scripts/crossings.tcl | tee $(FLOW_DIR)/crossings.txt
 
 check-route: $(FLOW_DIR)/9_route_global.odb
 	$(ROUTE_CUTS) --show 0 --max-overflow 0

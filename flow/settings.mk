@@ -10,12 +10,9 @@ SET_RC_TCL = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # floorplan
-# The outline comes from scripts/core_size.py: the netlist's cells, the extra area of their scan flops
-# and the allowance, at the utilization target beside the SRAMs. The allowance covers repair and the
-# clock and scan_en trees. Timing-driven placement added 25% to the scan netlist of 47,005 cells,
-# and the trees and hold repair are taken at 4% more.
-DIE_AREA = 0 0 1672 2675.2
-CORE_AREA = 10.12 10.88 1661.52 2662.88
+# The outline is the specification's die-area goal in the 1.6:1 shape, on the row and site grid.
+DIE_AREA = 0 0 1610.36 2574.56
+CORE_AREA = 10.12 10.88 1599.88 2562.24
 PLACE_SITE = unithd
 UTILIZATION_TARGET = 43.5
 UTILIZATION_TOLERANCE = 1.0
@@ -26,15 +23,17 @@ MAX_ROUTING_LAYER = met4
 BUFFER_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
 FILTER_TABLE_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
 METER_TABLE_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
-WEST_STRIP = 140
+WEST_STRIP = 95
+WEST_REACH = 260
 # The east strip is wider than the 70 um first planned, because the gather unit's bit slices carry
 # every port's read data up and down it, and the column gap needs less once the requests no longer
 # run down it.
 EAST_STRIP = 100
-SOUTH_CHANNEL = 80
-CHANNEL_MIN = 60
-READ_CHANNEL = 62
-TABLE_CHANNEL = 90
+SOUTH_CHANNEL = 70
+CHANNEL_MIN = 30
+READ_CHANNEL = 40
+NORTH_CHANNEL = 35
+TABLE_CHANNEL = 80
 READ_CHANNEL_DENSITY = 25
 MOUTH_BLOCKAGE = 30
 # SRAM top edges sit 0.8 um above the router's 6.9 um grid, an offset known to route into their

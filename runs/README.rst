@@ -21,10 +21,14 @@ r04 clock tree              clock tree           +0.75     0.00       +0.05    n
 r05 first whole sign-off    GDS, sign-off        -1.379    -17.21     -0.186   819 tracks (d)         14    556,097 um2
 r06 second whole sign-off   GDS, sign-off        -1.235    not read   +0.111   469 tracks (d)         1     560,780 um2
                             (e)
-r07 make signoff, clean     GDS, sign-off        -1.705    -39.18     +0.108   not read (f)           4     566,465 um2
-r07 partial, 7b2616c        GDS, partial (g)     met       0.00       met      not read (f)           not   not read
+r07 make signoff, clean     GDS, sign-off        -1.705    -39.18     +0.108   472 tracks (f)         4     566,465 um2
+r07 partial, 7b2616c        GDS, partial (g)     met       0.00       met      234 tracks (f)         not   not read
                                                                                                       run
-r07 partial, f974b9d        GDS, partial (g)     met       0.00       met      not read (f)           not   not read
+r07 partial, f974b9d        GDS, partial (g)     met       0.00       met      234 tracks (f)         not   not read
+                                                                                                      run
+r08 frozen outline, fp4     global route         -6.43 (c) -1103.67   not read 7,818 tracks           not   not read
+                                                                                                      run
+r08 frozen outline, fp7     global route         -2.79 (c) -266.62    not read 10,215 tracks          not   not read
                                                                                                       run
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
@@ -33,7 +37,8 @@ the flow. (c) with global-route parasitics. Hold is read with ideal clocks
 up to r03. (d) global route; detailed routing then ended with 76 and 5
 violations. (e) the worst setup figure of r06 is shift-mode recovery; in
 functional mode it is -0.102 ns. (f) detailed routing ended with 0
-violations. (g) sign-off's slack, electrical, antenna, clocks, routing and
+violations; the global-route overflow was read again by running the flow of that
+commit to global routing on this machine at 4 threads. (g) sign-off's slack, electrical, antenna, clocks, routing and
 parasitics checks alone, recorded in r07. From r05 on, slacks and the DRC count
 (markers of the kit's deck) are sign-off's, at the slow corner for setup and
 the worst corner for hold.
