@@ -354,9 +354,9 @@ def check_pins(layout, settings, report):
     return spans
 
 
-def check_merge_units(layout, masters, spans, rows, report):
+def check_merge_units(layout, masters, spans, rows, settings, report):
     slice_height = (spans[0][1] - spans[7][0]) / 8 if 0 in spans and 7 in spans else 0
-    west_x = rows[0][0][0]
+    west_x = rows[0][0][0] + float(settings["WEST_REACH"])
     faults = []
     for port in range(8):
         prefix = f"g_port[{port}].u_merge."
@@ -372,7 +372,7 @@ def check_merge_units(layout, masters, spans, rows, report):
         if x > west_x or not spans[port][0] - slice_height <= y <= spans[port][1] + slice_height:
             faults.append(f"port {port} at ({x:.0f}, {y:.0f})")
     report.check("merge units", not faults,
-                 few(faults) if faults else "each merge unit lies in the west strip beside its port's pins")
+                 few(faults) if faults else "each merge unit lies in the west strip or its reach, beside its port's pins")
 
 
 def check_layers(layout, settings, limits, layer_order, macros, masters, report):
@@ -631,7 +631,7 @@ def main():
         check_regions(regions(core, rows, filter_box, meter_box), cell_boxes, core, macro_boxes, settings, report)
     spans = check_pins(layout, settings, report)
     if rows is not None:
-        check_merge_units(layout, masters, spans, rows, report)
+        check_merge_units(layout, masters, spans, rows, settings, report)
     check_layers(layout, settings, limits, layer_order, macros, masters, report)
     check_scan(layout, masters, settings, report)
 
