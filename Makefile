@@ -15,6 +15,7 @@ export THREADS
 -include scripts/scan.mk
 -include scripts/clocks.mk
 -include tools/four_state.mk
+-include eco/eco.mk
 
 .PHONY: help
 
@@ -27,6 +28,7 @@ help:
 	@echo "make global-route  global route of the placed design, with its congestion report"
 	@echo "make check-route  fails while global route overflows"
 	@echo "make crossings    nets across each SRAM row and column against the tracks there"
+	@echo "make pin-map      the pin table of doc/pin_map.rst from a layout (PIN_MAP_DEF)"
 	@echo "make early        sign-off constraint checks on the placed design"
 	@echo "make check-table-inputs  no table SRAM write input comes from a flop with reset"
 	@echo "make scan-shift   shift a pattern through every scan chain of the placed netlist (about 20 minutes)"
@@ -43,7 +45,7 @@ help:
 # continuous integration: the bench in sign-off, the flow through placement,
 # equivalence of the placed netlist, the early sign-off checks and the floorplan check
 CI_STEPS := test-model signoff-bench synth check-table-inputs check-table-inputs-bad place equivalence-placed early \
-  check-floorplan check-floorplan-bad clock-tree-bad four-state-placed four-state-placed-bad
+  check-floorplan check-floorplan-bad pin-map-bad clock-tree-bad four-state-placed four-state-placed-bad
 
 # sign-off: the whole flow from a clean build to GDS, the whole sign-off run, and the checks of the
 # project's own on the routed design

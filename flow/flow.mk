@@ -17,7 +17,7 @@ FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) tools/place.mk $(FLOW_MACRO_LIBS) $
   $(wildcard $(FLOW_SDC))
 
 .PHONY: floorplan pins pdn scan-swap global-place scan-stitch place global-route cts route finish views \
-	check-floorplan check-floorplan-bad check-route route-report crossings early layout-picture routed-picture flow-clean FORCE
+	check-floorplan check-floorplan-bad check-route route-report crossings pin-map pin-map-bad early layout-picture routed-picture flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pins: $(FLOW_DIR)/2_pins.odb
@@ -144,6 +144,23 @@ ROUTE_CUTS = $(FLOW_PYTHON) scripts/route_cuts.py --settings $(FLOW_SETTINGS) --
 
 route-report: $(FLOW_DIR)/9_route_global.odb
 	$(ROUTE_CUTS) --map $(FLOW_DIR)/congestion.png --report $(FLOW_DIR)/route_cuts.txt
+
+# the pin table of doc/pin_map.rst; it depends on no layout, so that naming a trial layout
+# rebuilds nothing
+PIN_MAP_DEF ?= $(FLOW_DIR)/2_pins.def
+PIN_MAP_SOURCE ?= layout $(PIN_MAP_DEF)
+pin-map:
+	python3 scripts/pin_map.py --def $(PIN_MAP_DEF) --source '$(PIN_MAP_SOURCE)' --out doc/pin_map.rst
+
+# The pin table must refuse a layout that is missing and one with a pin that lies on no edge.
+pin-map-bad:
+	@mkdir -p $(FLOW_DIR)
+	@status=0; python3 scripts/pin_map.py --def tests/cases/missing.def --source bad > $(FLOW_DIR)/pin_map_bad.txt 2>&1 \
+	  || status=$$?; test $$status -eq 2 || { echo "missing layout not rejected"; exit 1; }
+	@status=0; python3 scripts/pin_map.py --def tests/cases/pin_map_bad.def --source bad --out $(FLOW_DIR)/pin_map_bad.rst \
+	  >> $(FLOW_DIR)/pin_map_bad.txt 2>&1 || status=$$?; \
+	  test $$status -eq 1 && grep -q 'reaches no edge' $(FLOW_DIR)/pin_map_bad.txt || { echo "stray pin not rejected"; exit 1; }
+	@echo "pin map: 2 bad inputs rejected"
 
 # nets across each SRAM row and column against the tracks there, on the global placement
 crossings: $(FLOW_DIR)/5_global_place.odb
