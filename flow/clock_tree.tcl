@@ -148,8 +148,8 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 
 # Balance
-# The ribs and the gated clocks are built as separate trees, so a leaf net whose registers are
-# clocked more than CLOCK_BALANCE_MARGIN ahead of the latest register of its clock, as built, gets a
+# The ribs and the gated clocks are built as separate trees, so a leaf net whose registers or SRAMs
+# are clocked more than CLOCK_BALANCE_MARGIN ahead of the latest register of its clock, as built, gets a
 # delay buffer ahead of those registers, a round at a time, and a clock gate on the same net keeps
 # its place. The aim stays that of the tree as built, so that
 # the rounds never chase their own delay.
@@ -157,7 +157,15 @@ proc leaf_nets {clock} {
   set nets [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend nets $net [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    dict lappend nets [list $net registers] [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+
+  # SRAMs are balanced apart from the registers that share their leaf net
+  if {[get_name $clock] eq $::env(CLOCK_TREE_ROOT)} {
+    foreach pin [get_pins -hierarchical $::env(CLOCK_MACRO_PINS)] {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      dict lappend nets [list $net macros] [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
   }
   return $nets
 }
@@ -187,7 +195,7 @@ estimate_parasitics -placement
 set aims [dict create]
 foreach clock [all_clocks] {
   set latest 0.0
-  dict for {net loads} [leaf_nets $clock] {
+  dict for {key loads} [leaf_nets $clock] {
     set latest [tcl::mathfunc::max $latest [latest_of $loads]]
   }
   dict set aims [get_name $clock] $latest
@@ -199,7 +207,8 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set round_count 0
   foreach clock [all_clocks] {
     set aim [dict get $aims [get_name $clock]]
-    dict for {net loads} [leaf_nets $clock] {
+    dict for {key loads} [leaf_nets $clock] {
+      set net [lindex $key 0]
       if {$aim - [latest_of $loads] > $::env(CLOCK_BALANCE_MARGIN)} {
         lassign [balance_point $net $loads] pins cell
         insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clock_balance -net_name clock_balanced

@@ -62,7 +62,7 @@ foreach bterm [$block getBTerms] {
 
 if {$timing_driven} {
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   detailed_placement
 }
 optimize_mirroring

@@ -53,16 +53,24 @@ proc repair_routed {repairs} {
 }
 
 repair_routed {
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
 
-# Nets that this repair buffered can come out of the router longer than their estimate, with slews
-# of up to 4.5 ns, so design rules are repaired once more on the routes as they came out.
-time_extracted $::env(FLOW_OUTPUT)
-repair_routed {
-  repair_design
+# Nets that this repair buffered can come out of the router longer than their estimate, so design
+# rules are repaired again on the routes as they came out, until the extraction shows none broken.
+for {set round 1} {$round <= $::env(ELECTRICAL_ROUNDS)} {incr round} {
+  time_extracted $::env(FLOW_OUTPUT)
+  set faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "electrical round $round: $faults slew and load faults"
+  if {$faults == 0} {
+    break
+  }
+  repair_routed {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
+  }
 }
 check_antennas
 

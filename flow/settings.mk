@@ -84,17 +84,23 @@ CLOCK_TREE_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_
 CLOCK_TREE_MAX_SLEW = 0.2
 CLOCK_CLUSTER_SIZE = 30
 CLOCK_CLUSTER_DIAMETER = 80
+# the SRAMs' clock pins join the registers' balance
+CLOCK_MACRO_PINS = *.u_macro/clk0 *.u_macro/clk1
 CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_2
 CLOCK_BALANCE_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
 CLOCK_BALANCE_MARGIN = 0.3
 CLOCK_BALANCE_ROUNDS = 4
 SETUP_MARGIN = 0.1
+# design rules are repaired with room for the router's detours
+SLEW_MARGIN = 20
+CAP_MARGIN = 20
 HOLD_MARGIN = 0.05
 
 # routing
 ANTENNA_ROUNDS = 3
 ANTENNA_MARGIN = 30
 ROUTE_TIME_LIMIT = 900
+ELECTRICAL_ROUNDS = 4
 
 # finish
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
