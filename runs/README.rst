@@ -30,6 +30,8 @@ r08 frozen outline, fp4     global route         -6.43 (c) -1103.67   not read 7
                                                                                                       run
 r08 frozen outline, fp7     global route         -2.79 (c) -266.62    not read 10,215 tracks          not   not read
                                                                                                       run
+r09 first outline, flow of  GDS, partial (g)     +0.108    0.00       +0.075   269 tracks (f)         not   not read
+e322f36                                                                                               run
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
