@@ -1,10 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by working concrete
-cases through it. Each row gives the failing case, its severity, the change
-made or the reason for none, and the test or run that covers it. Rows R1 to
-R9 come from the first review, S1 to S6 from the second.
+The plan was reviewed twice against the requirements, and its revision B
+part once more, by working concrete cases through it. Each row gives the
+failing case, its severity, the change made or the reason for none, and the
+test or run that covers it. Rows R1 to R9 come from the first review, S1 to
+S6 from the second and B1 to B9 from the review of revision B. The revision
+B bench cases named below have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +127,100 @@ R9 come from the first review, S1 to S6 from the second.
      - The buffer writer discards unfinished frames and pending verdicts of
        all contexts when ``rst_core_n`` is asserted.
      - ``test=resets`` with a writer model that obeys only this rule
+   * - B1
+     - With ``limit`` 1 (64 octets), a first frame of 65 octets after an
+       opening passed, because only sum[18:6] was compared and 1 is not
+       above 1, though rule 4 drops it (65 > 64).
+     - high
+     - The compare is exactly sum > 64 x ``limit``: sum[18:6] above the
+       limit, or equal to it with sum[5:0] not zero. The Interface's
+       example adds frames that cross the limit by one octet and that land
+       on it exactly with L not a multiple of 64.
+     - revision B bench, frames that cross the limit by one octet and frames
+       that land on it exactly
+   * - B2
+     - The Specification's octet check omitted ``limit_en``, the latch and
+       the earlier rules, so it discarded a frame whose limit was not
+       enabled, and a frame dropped by rule 2 on a gate past its limit
+       latched the gate.
+     - medium
+     - Rule 4 of the Interface is the one statement of the function. The
+       Specification refers to it and writes the discard as
+       ``gate_en & (latched | (limit_en & sum > 64 x limit))``, applied
+       only when rules 1 to 3 pass, and the latch set as that crossing with
+       ``~latched & latch_en & limit_en``.
+     - revision B bench, frames with ``limit_en`` clear and frames too long
+       for their maximum SDU on a gate past its limit
+   * - B3
+     - Which opening counted a frame depended on its check edge, which
+       refresh slots and register accesses move and the pins do not show,
+       so no testbench could predict the count of a frame that met a second
+       opening.
+     - medium
+     - The Interface gives a window at the pins: an opening after the gate
+       sample and at least 6 edges before the frame's verdict or event
+       reaches the pins may or may not include the frame, a later one never
+       does, and nothing else is free. The Specification keeps the check
+       edge for the RTL.
+     - revision B bench, gate openings at each edge between a frame's gate
+       sample and its verdict, behind refresh slots and meter accesses
+   * - B4
+     - The slot registers are loaded at every slot start, also in a slot
+       that serves a register access or a refresh, so a frame waiting on
+       the gate could be counted in a slot that did not serve it. The
+       enables of the new flops were not stated.
+     - medium
+     - Count write and restart-flag clear only in a frame slot that passes
+       rules 1 to 4 with ``gate_en``, latch set only in a frame slot by a
+       crossing, and the limit registers' clock gate enabled by their write
+       decode or the core reset, so that the synchronous clear takes
+       effect.
+     - revision B bench, frames waiting on a gate during refresh and meter
+       access slots, and limits read after a core reset
+   * - B5
+     - A register reset during a write of ``GATE_LIMIT`` or
+       ``GATE_LATCHED`` had no defined outcome.
+     - medium
+     - A write to 0x120 to 0x141 in flight when ``rst_reg_n`` falls is
+       done once or not at all. The host writes it again after the reset,
+       and a test accepts either outcome.
+     - revision B bench, register reset in each phase of a gate register
+       write
+   * - B6
+     - A core reset alone cleared every limit, so the gates ran without
+       limits and the host could not tell.
+     - medium
+     - The core reset still clears the limits, latches and counts. It also
+       sets bit 0 of ``LIMIT_STATUS`` (0x141), which reads 1 until the
+       host writes 1 to it. The host clears the bit, writes the limits and
+       reads the bit again.
+     - revision B bench, core reset alone with limits set, and a clear of
+       ``LIMIT_STATUS`` in flight at a core reset
+   * - B7
+     - The latch-clear row allowed either order of a clear and a frame,
+       while the Specification made a clear at the frame's check edge act
+       after the frame and the back-to-back row asked for slot order, so the
+       documents disagreed for gate g latched, a clear, frame A crossing the
+       limit and frame B after A.
+     - low
+     - A clear acts before the check of a frame that it meets, and the frame
+       is judged with the state that the clear and the earlier slots left.
+       A latches g again and B is dropped with code 11.
+     - revision B bench, latch clears at each edge around a crossing frame
+       followed by a second frame on the gate
+   * - B8
+     - The Engine section gave at least 17.6 Mframe/s and the Revision B
+       section 17.3 Mframe/s.
+     - low
+     - The bound is stated once in the Engine section, 75 MHz / 4 x
+       (1 - 1/17 - 1/64), about 17.3 Mframe/s, and revision B refers to it.
+     - not yet covered
+   * - B9
+     - The outline was given twice, in the Floorplan section and rounded in
+       the revision B Area section.
+     - low
+     - The Area section takes the frozen core of the Floorplan section. With
+       a synthesis estimate of the octet check (47,400 um2 with scan, 132
+       clock gates rather than 64) revision B comes to about 47.7% against
+       the 48% bar.
+     - not yet covered

@@ -7,7 +7,8 @@ filtering (maximum SDU, gate state and a MEF 10.3 two-rate three-color meter)
 to every frame, and hands the frames to the buffer writer on one 128-bit bus.
 This chapter gives everything that is seen at the pins and registers of
 revision A. Cycles are cycles of ``clk_core``. Edge 0 of a word is the rising
-edge of ``clk_core`` at which it is accepted at the pins.
+edge of ``clk_core`` at which it is accepted at the pins. Revision B differs
+only as the Revision B section at the end of this chapter states.
 
 Pins
 ----
@@ -399,3 +400,182 @@ reset pins drive the flops directly, the SRAMs are deselected, and eight
 scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold
 the ``clk_core`` flops and chain 7 the ``clk_reg`` flops. In shift mode both
 clocks run at 25 MHz from one tester clock.
+
+Revision B
+----------
+
+Revision B adds a per-gate octet limit. This section applies to revision B
+only. The rest of the chapter applies to both revisions, except where this
+section replaces a rule and names it.
+
+Octet counts
+~~~~~~~~~~~~
+
+Each of the 32 gates counts the octets of the frames that it admits from its
+opening. A frame is on gate g when its filter entry has ``gate_en`` set and
+``gate`` equal to g, whatever its port and class. A frame whose entry has
+``gate_en`` clear is never counted, limited or discarded by a latch.
+
+Gate g opens at edge n when ``gate_state[g]`` is 0 at edge n-1 and 1 at edge
+n, and its count then restarts at zero. A count runs from one opening to the
+next. A closing changes neither the count nor the latch.
+
+A frame on gate g is compared with, and added to, the count of one opening.
+That is the last opening at or before edge 2, where its gate bit is sampled,
+or an opening after edge 2 and at least 6 edges before the first of the
+frame's verdict and counter event reaches the pins. An opening in that
+window may or may not include the frame, and either outcome is correct. An
+opening later than that never includes it. This is the only freedom in the
+counts. It exists because the edge at which the engine judges a frame moves
+with refresh slots and register accesses, which cannot be seen at the pins.
+
+The counted length is the L of the verdict rules: the frame's bytes with its
+FCS and without mCRCs, which are the bytes stored and forwarded. Preamble,
+SMD and gap are not counted. A frame is counted when it passes rule 4 below,
+whatever its meter then decides, so yellow and red frames count. A frame
+dropped by rules 1 to 4 counts nothing, and neither does a preemptable frame
+that never completes.
+
+The count holds at 262,143 (2^18 - 1). Every limit is below that, so a held
+count compares as the whole sum would.
+
+Verdict
+~~~~~~~
+
+Revision B inserts one rule after rule 3 of the Stream filtering section, so
+that revision A's rules 4 and 5 become 5 and 6:
+
+4. ``gate_en``, and either gate g is latched or ``limit_en`` is set and
+   count + L > 64 x ``limit``: dropped, ``EVT_OCTET_LIMIT``.
+
+The comparison is exact in integers. A frame that brings the count to
+64 x ``limit`` exactly passes, and one that would carry it past is dropped.
+A frame dropped by rule 4 adds nothing to the count, updates its meter (if
+``meter_en``) with length zero, so it takes no tokens, and has
+``out_verdict_pass`` 0 and ``out_verdict_yellow`` 0. It is not red. If it
+was dropped for crossing the limit while the gate was not latched, and
+``latch_en`` is set, gate g latches.
+
+For example, with ``limit_en`` set, frames on gate g after an opening, with
+the gate not latched at the start of each limit's rows, give:
+
+======= ===== ======= ================================ ================================
+limit   frame L       ``latch_en`` 0                   ``latch_en`` 1
+======= ===== ======= ================================ ================================
+24      1     1,000   passes, count 1,000              passes, count 1,000
+24      2     537     dropped (1,537 > 1,536),         dropped, gate latches,
+                      count 1,000                      count 1,000
+24      3     536     passes (1,536), count 1,536      dropped (latched), count 1,000
+24      4     64      dropped (1,600 > 1,536),         dropped (latched), count 1,000
+                      count 1,536
+1       1     65      dropped (65 > 64), count 0       dropped, gate latches, count 0
+1       2     64      passes (64), count 64            dropped (latched), count 0
+======= ===== ======= ================================ ================================
+
+While gate g is latched, every frame on it is dropped, by rule 3 with
+``EVT_GATE_CLOSED`` when its gate bit is 0 and by rule 4 with
+``EVT_OCTET_LIMIT`` when it is 1. The latch holds through closings and
+openings of the gate, which still restart its count, and through writes of
+the gate's limit register, also one that clears ``limit_en`` or
+``latch_en``. Only a 1 written to the gate's bit of ``GATE_LATCHED`` or a
+core reset clears it. Without ``latch_en`` only the frames that would cross
+the limit are dropped, and a later frame that fits passes.
+
+Each frame dropped by rule 4 gives one event, code 11 (``EVT_OCTET_LIMIT``),
+with its receive port on ``evt_port`` and its stream handle on
+``evt_handle``, at the same edge as any other event of a frame. Latching
+gives no event of its own.
+
+Registers
+~~~~~~~~~
+
+Revision B uses these addresses of the register map:
+
+=============== ========= ======= ==============================================
+address         access    reset   contents
+=============== ========= ======= ==============================================
+0x100           RO                identification, 0x50534642
+0x120 + g       RW        0       ``GATE_LIMIT`` of gate g, g = 0 to 31
+0x140           RW1C      0       ``GATE_LATCHED``: bit g reads 1 while gate g is
+                                  latched. Writing 1 to bit g clears it, writing 0
+                                  leaves it.
+0x141           RW1C      1       ``LIMIT_STATUS``: bit 0 (core reset seen) reads
+                                  1 after every core reset until 1 is written to
+                                  it. Writing 0 leaves it. Bits 31:1 read 0.
+0x142 to 0x15F  reserved          read 0, writes ignored
+=============== ========= ======= ==============================================
+
+The reset column gives the value that a core reset leaves.
+
+======= ============ =========================================================
+bits    field        meaning
+======= ============ =========================================================
+11:0    ``limit``    limit in units of 64 octets (0 to 262,080 octets)
+29:12                reserved, read as 0
+30      ``latch_en`` latch the gate when a frame crosses the limit
+31      ``limit_en`` check the limit
+======= ============ =========================================================
+
+These registers answer at once, like the identification register, also
+during the meter pass after a core reset. A write takes effect at one
+``clk_core`` edge before ``reg_ack`` rises. The counts cannot be read.
+
+A core reset sets every ``GATE_LIMIT`` and ``GATE_LATCHED`` to 0, sets bit 0
+of ``LIMIT_STATUS`` and restarts every count at zero, as an opening would,
+so a gate that is open after the reset counts from the reset's end. Unlike
+the tables, the limits must therefore be written again after each core
+reset. The host clears bit 0 of ``LIMIT_STATUS`` first, then writes the
+limits and reads the bit again, and repeats this while the bit reads 1,
+because a core reset in the meantime sets it again. In this order a clear
+that the core repeats after its reset is harmless, since the limit writes
+follow it. A register reset changes none of these registers. A write
+that the core repeats after its reset (see Register port) leaves them as one
+write would.
+
+Requests that meet in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B adds these cases to the table of the Requests that meet section.
+
+================================================ =============================================
+case                                             outcome
+================================================ =============================================
+opening of gate g after a frame's gate sample    the frame counts in that opening or an
+                                                 earlier one, within the window of the Octet
+                                                 counts section
+closing of gate g and a frame on g               the gate bit sampled at edge 2 decides, as in
+                                                 revision A, and the count is unchanged
+write of ``GATE_LIMIT`` of g, frame on g         the frame uses the new value if ``reg_ack`` of
+                                                 the write rose before its last word was
+                                                 accepted, and the old one if its verdict was
+                                                 sent before ``reg_req`` rose. Between, either.
+clear of the latch of g, frame on g              the frame finds the latch cleared if ``reg_ack``
+                                                 of the write rose before its last word was
+                                                 accepted, and as it was if its verdict was sent
+                                                 before ``reg_req`` rose. Between, either. A
+                                                 frame that finds it cleared is judged with the
+                                                 count and latch that the clear and the earlier
+                                                 slots left. With g latched, a clear, and then
+                                                 frame A that crosses the limit, A latches g
+                                                 again and frame B after A is dropped with code
+                                                 11.
+read of ``GATE_LATCHED``, frame that latches g   bit g reads 1 if ``reg_req`` rose after the
+                                                 frame's verdict was sent, and as before the
+                                                 frame if ``reg_ack`` rose before its last word
+                                                 was accepted. Between, either.
+frames on gate g in back-to-back slots           each is judged with the count and latch that
+                                                 the earlier slots left, in slot order, exactly
+                                                 as if served one after the other. Frames of
+                                                 several ports on g that end together take
+                                                 their slots in round robin as in revision A.
+register reset and a write of 0x120 to 0x141     the write is done once or not at all, and the
+                                                 host must write it again after the reset. A
+                                                 testbench accepts either outcome.
+core reset and a clear of ``LIMIT_STATUS``       bit 0 reads 0 after the reset if the core repeats
+                                                 the clear or issues it again after the release,
+                                                 and 1 otherwise. The order of the Registers
+                                                 section keeps the limits right in both cases.
+================================================ =============================================
+
+The octet check adds no cycle, so the figures of the Performance section
+hold for revision B unchanged.

@@ -72,9 +72,11 @@ Engine
 
 A slot serves one frame, one event, one register access to the meter table
 or one meter refresh. A waiting frame goes first, in round robin over the
-ports, unless a register access or a refresh has waited sixteen slots. The
-frame rate is therefore at least 75 MHz / 4 x 15/16 = 17.6 Mframe/s, against
-the 11.9 Mframe/s of eight lanes of minimum frames at line rate, and neither
+ports, unless a register access or a refresh has waited sixteen slots. A
+refresh falls due once in 256 cycles, one slot in 64, and register accesses
+take at most one slot in 17. Frame and event requests therefore get at least
+75 MHz / 4 x (1 - 1/17 - 1/64), about 17.3 Mframe/s, against the
+11.9 Mframe/s of eight lanes of minimum frames at line rate, and neither
 register accesses nor refreshes starve.
 
 The gate bit of a frame is sampled at a fixed edge after its last word and
@@ -314,9 +316,177 @@ limit comes as a patch on this RTL.
 Revision B
 ----------
 
-Each of the 32 gates counts admitted octets from its opening and, past its
-configured limit, discards frames and, if enabled, latches itself closed
-until software clears it. The check and the count sit in the engine's
-verdict path, ahead of the meter, with the same forwarding between slots,
-and need no new pins. Its registers take the reserved addresses 0x120 to
-0x15F.
+Revision B adds the per-gate octet limit, which revision A ships without.
+This section and the Revision B section of the Interface chapter apply to
+revision B only, and every other section of this chapter applies to both.
+Each of the 32 gates counts the octets that it admits from its opening and,
+past its configured limit, discards frames and, if enabled, latches itself
+closed until software clears it. The RTL of revision B is a patch on
+revision A's frozen RTL, built in revision A's outline with every pin in
+place. It needs no new pin, and its registers take the addresses 0x120 to
+0x15F that revision A reserves.
+
+Octet check
+~~~~~~~~~~~
+
+The check sits in the engine's check stage, the cycle from a slot's start
+edge S to S+1, after the max SDU and gate checks and ahead of the judgement
+registers, which are loaded at S+1 as in revision A. A frame that it
+discards is loaded there as failed, with code 11 and length zero. The meter
+uses the length first in its bucket stage (word 2 captured at S+3), so a
+discarded frame updates its meter with length zero and takes no tokens, and
+the verdict and event registers at S+5 treat it as any other failed frame.
+The slot stays four cycles long, and no stage is added.
+
+Each gate has the following state:
+
+================= ===== ====================================================
+item              bits  function
+================= ===== ====================================================
+count             18    octets admitted since the opening, held at 262,143
+restart flag      1     set by an opening, the count is then taken as zero
+limit register    14    ``limit`` (64 octets a unit), ``latch_en``,
+                        ``limit_en``
+latch             1     gate latched closed
+previous sample   1     ``gate_q`` of the edge before, to find openings
+================= ===== ====================================================
+
+The function is rule 4 of the Interface chapter's Revision B section, which
+this section maps onto the engine. In the check cycle the slot's gate
+number, registered at S from the filter entry, selects the gate's count,
+restart flag, limit register and latch. The check forms the 19-bit sum of L
+and the count (zero when the restart flag is set) and compares it exactly
+with 64 x ``limit``. The sum is greater when sum[18:6] > ``limit``, or when
+sum[18:6] = ``limit`` and sum[5:0] is not zero. The six low bits cannot be
+left out, because a first frame of 65 octets must be dropped at ``limit`` 1.
+When rules 1 to 3 pass, the check gives
+
+.. code-block:: text
+
+   discard = gate_en & (latched | (limit_en & sum > 64 x limit))
+   set     = gate_en & limit_en & (sum > 64 x limit) & ~latched & latch_en
+
+where ``latched`` is the gate's latch after any clear written at the same
+edge (see below). A frame that fails rule 1, 2 or 3 neither discards by this
+rule nor sets the latch.
+
+Revision A loads its slot registers at every slot start, also when the slot
+serves a register access or a refresh (``take_frame`` 0), so the gate number
+and length of such a slot belong to a frame that is still waiting. Every
+write of the octet state is therefore enabled as follows, at the slot's
+write edge S+1:
+
+- The count is written with the sum (held at 262,143) and the restart flag
+  is cleared only in a frame slot (``slot_frame``) whose frame passes rules
+  1 to 4 and has ``gate_en``.
+- The latch is set only in a frame slot, by ``set`` above.
+- A limit register is written only by the write decode of its address, and
+  a latch is cleared only by a 1 in its bit of a ``GATE_LATCHED`` write.
+
+A clock gate in front of these flops is enabled by every term that writes
+them, the core reset included. For the limit registers that is their write
+decode or the core reset, because without the reset term their synchronous
+clear would never reach them.
+
+An opening sets the restart flag at the edge after it is sampled, where
+``gate_q`` is 1 and the previous sample 0.
+
+The count is read and written back within one cycle, so no slot holds a copy
+of it and no bypass is needed. The next slot starts at S+4 at the earliest
+and selects at S+4 to S+5, so back-to-back slots on one gate read the
+values that the previous slot wrote at S+1 from the registers themselves,
+and see exactly what one slot after the other gives. Three other changes
+can take effect at a slot's write edge S+1:
+
+- An opening that sets the restart flag at S+1 wins over the frame's clear,
+  so the frame stays in the count of the earlier opening. A frame is
+  therefore counted in the last opening at or before edge C-2, where C = S+1
+  is its check edge. C is edge 5 after the frame's last word with the engine
+  idle, edge 8 behind a refresh slot that began at edge 3, and later while
+  other requests wait. The Interface chapter gives the freedom that this
+  leaves at the pins.
+- A latch clear written at S+1 acts before the frame. The check sees the
+  latch masked by the clear, and the frame's ``set`` wins over the clear at
+  that edge, so the frame is judged as if the clear had come first.
+- A limit register written at S+1 is used from the next slot on, so the
+  write acts after the frame.
+
+The engine model of the Protocol models chapter leaves the octet check out.
+To cover it, the model needs the count, restart flag, limit register and
+latch of one gate with small ranges, frames of two lengths on that gate,
+openings and closings of the gate at any edge, and limit writes and latch
+clears at any edge. Its reference applies each frame at its check edge by
+rule 4 and the order above for changes at the same edge, and the model
+checks that the count and latch after each slot equal the reference, also
+for back-to-back slots on the gate.
+
+The limit registers sit beside the counts in the engine. The core side of
+the register port writes and reads them, ``GATE_LATCHED`` and
+``LIMIT_STATUS`` in its decode cycle, as it reads the identification
+register, so these accesses take no slot. A core reset clears the limit
+registers and latches, and sets the restart flags and the flop behind bit 0
+of ``LIMIT_STATUS``, at every ``clk_core`` edge while it is asserted. These
+flops therefore need no asynchronous reset, and the nine edges of the
+minimum reset length are enough. The counts and previous samples have no
+reset, because the restart flags mask the counts and ``gate_q`` is loaded
+through the reset. The new flops join scan chains 0 to 6.
+
+Timing
+~~~~~~
+
+The check adds to the cycle from S to S+1 a select of one in 32 (three
+cell levels), an add of 18 and 11 bits, the compare and the check order,
+where revision A had only the max SDU compare and the order. By an estimate
+from the slow-corner cell delays the path is about 9 ns from the clock, and
+the exact compare adds one cell level to it, of the 12.9 ns that the cycle
+leaves after uncertainty. The sum also fans out to 576 count flops, and the
+write enables to 32 clock gates.
+
+The latencies and the frame rate follow as in revision A:
+
+- An express beat does not pass the engine. It leaves at edge 7, within 8.
+- A verdict is loaded at S+5 and reaches the pins at S+6: edge 10 with the
+  engine idle and 13 behind a refresh slot that began at edge 3, within 13.
+- The frame rate bound of the Engine section holds, because accesses to the
+  gate registers take no slot.
+
+Area
+~~~~
+
+The added logic is estimated from the library's cell areas: 26.28 um2 for
+a scan flop, 274 um2 a bit for a select of one in 32 (ten four-input and
+one two-input multiplexers) and 18.77 um2 for a clock gate.
+
+=============================================== ====== ==========
+part                                            cells  area (um2)
+=============================================== ====== ==========
+flops: counts 576, limit registers 448,         1,120  29,400
+latches, restart flags, previous samples 96
+select for the check, 34 bits                   370    9,300
+select for register reads, 14 bits, decode      200    4,400
+clock gates for the counts and limit registers  64     1,200
+add, compare, hold at 262,143, check order      150    1,300
+flag, latch and write-enable logic              250    1,300
+total                                           2,150  46,900
+=============================================== ====== ==========
+
+That is 8.3% of revision A's routed cell area (566,465 um2), near the 8%
+of logic that the requirements expect. A synthesis of the octet check gave
+about 47,400 um2 with scan. It inferred 132 clock gates of about 9 bits each
+rather than 64, which adds about 1,240 um2 at most, and the flop of
+``LIMIT_STATUS`` adds 26 um2. The estimate below takes all three, about
+48,700 um2, as an upper bound.
+
+Revision A grew by about 15% from its sizing synthesis (432,228 um2, plus
+about 62,400 um2 when its 9,972 registers become scan flops) to its routed
+layout, by repair and the clock, scan and reset trees. With the same growth
+revision B adds about 55,700 um2.
+
+The core of the outline that the Floorplan section fixes, 4,056,050 um2,
+leaves 1,304,491 um2 beside the 2,751,559 um2 of SRAM. Revision A fills
+43.4% of it. The bar of 48% allows 626,156 um2, 59,691 um2 more than
+revision A. Revision B at about 622,200 um2 comes to 47.7%, a margin of 0.3
+points (about 4,000 um2), so the estimate leaves little room for error. The
+added cells are placed with the engine in the south channel and the table
+row, whose density against the 55% cap is checked at the first placement
+of revision B.
