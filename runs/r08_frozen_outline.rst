@@ -111,6 +111,12 @@ read capture registers (``rd_data``): a buffer or register that lands on the
 far side of a row from its driver leaves a net that can only cross the row
 in a strip, and the strips are full of cells.
 
+The global route of fp7 by gcell (darker is fuller, black is over its
+tracks; from ``make route-report``):
+
+.. image:: fp7_congestion.png
+   :width: 300
+
 Status
 ------
 
