@@ -331,3 +331,64 @@ E2, frame after a register write of word 1
    slot directly follows the write's slot. Expected: red with ``EVT_RED`` in
    each trial. A stale timestamp makes it green in the trial with
    back-to-back slots.
+
+Mutants that no input reaches
+-----------------------------
+
+Three mutants of the sign-off mutant check survive every testbench run
+because no sequence of inputs makes them change a pin. The check keeps them
+as survivors because its proof does not finish on the whole design. The
+models settle the part of each argument that rests on the order of starts,
+ends and slots. The merge model was run once with the assertion and the two
+invariants below added, and the engine model once with the change below, each
+at the size given above. These additions were made in copies of the models and
+are not part of ``model/``.
+
+========================================= ========================================= =====================================
+mutant                                    why no pin changes                        model run
+========================================= ========================================= =====================================
+``psfp_merge``: bit 6 of ``byte_count``   The comparison differs only at a count    Merge model with an assertion that
+stuck at 0 in its comparison with         of exactly 1,600 bytes, in an end that    every end posted in a cycle that
+``LENGTH_LIMIT``, for the length of an    takes no word. Such an end is a cut or    takes no word carries a code: no
+end that takes no word                    an SMD action at decode, so its code is   error, 158,161 states. The cut and
+                                          ``EVT_RX_ERROR`` or ``EVT_ASSEMBLY``.     the decoded end were reached 46,632
+                                          The engine reads a request's length only  and 1,864 times.
+                                          under ``EVT_NONE``, and the port buffer
+                                          reads it only for a preemptable frame
+                                          that passed its FCS and for the last
+                                          bytes of an express frame whose closing
+                                          write took place, which needs a count
+                                          below 1,536.
+``psfp_buffer_request``: the end of a     The slot keeps the ``request_tail`` of    Merge model with two invariants: an
+frame with its lookup outstanding does    the frame's start, which equals that of   express start is loaded with no end,
+not rewrite ``lookup_slot``               its end. Only an express frame can end    and while an express frame is in
+                                          with its lookup outstanding (see below),  reception the only end loaded is its
+                                          and no request enters the queue between   own: no error, 158,161 states.
+                                          an express start and its end.
+``psfp_meter``: ``length != 11'd0``       With a length of zero ``ge_c`` and        Engine model with ``green`` set by
+stuck at 1 in ``green_now``               ``fits_c`` always hold, so refreshes,     ``length <= tc`` for slots of every
+                                          register writes and failed frames come    kind: no error, 12,557,832 states,
+                                          out green. The committed bucket then      as many as the model as written.
+                                          loses a length of zero, and ``red`` and
+                                          ``yellow`` are gated by the length
+                                          themselves, so the table, the verdict
+                                          and the event stay the same.
+========================================= ========================================= =====================================
+
+The filter lookup is not modelled, so the claim that a preemptable frame's
+lookup is answered before its end rests on the RTL. A preemptable frame ends
+as a frame, not as a kill, only if each of its mPackets holds at least 64
+bytes, so its end comes at least 32 words after its start. ``accept`` falls
+while two lookups of the port are outstanding, so from the third word on the
+frame's words are taken only while its own lookup is the only one. That
+lookup is then granted after at most seven grants to other ports and one
+cycle held by a register access, and answered three cycles after its grant,
+well before the last word.
+
+The errors run cuts an express frame after exactly 1,600 bytes on every
+port, which reaches the first change. With each of the three changes
+applied by hand to a copy of the RTL, every run passed. In the mutant
+check's own build, the testbench's trace of verdicts, beats, events and
+``mac_ready`` with each mutant on was the same line for line as with none
+(errors and meter runs for the meter, errors and random2 runs for the
+request unit, errors run for the merge unit).

@@ -507,7 +507,10 @@ def run_workload(seed):
 def run_latency(seed):
     """Isolated frames. The first sweep ends a short frame every 65 cycles,
     which steps through all 256 phases of the refresh period; the second
-    takes longer frames of each class on each port."""
+    takes longer frames of each class on each port. Four events follow each
+    frame of the first sweep. More than 16 slots then start between two
+    refreshes, yet none waits when a frame ends, so a frame that ends as a
+    refresh falls due must still take the slot first."""
     case = Case("latency", seed, slot_window=(2, 13))
     case.stim.in_order = True
     for port in range(8):
@@ -533,6 +536,8 @@ def run_latency(seed):
             case.express(port, length, 0x30 + port, start=start, pace="full")
         else:
             case.preempt(port, length, 0x30 + port, start=start, pace="full")
+        for offset in (18, 26, 34, 42):
+            case.send(port, 11, case.data(2), start=end + offset, pace="full")
         end += 65
 
     time = end + 100
@@ -704,6 +709,22 @@ def interleaved_express(case, port, start):
     case.preempt(port, 64, PLAIN, number=3)
 
 
+def pending_lookups(case, port, start):
+    """Express runts that end before their lookup returns, each followed by
+    a preemptable runt that is killed while both lookups are out. The third
+    express runt puts the later ones on the other lookup entries."""
+    for group in range(2):
+        for pair in range(2):
+            at = start if group == pair == 0 else None
+            case.send(port, SMD_E, case.data(2), handle=PLAIN, start=at,
+                      gap=30, pace="full")
+            case.send(port, SMD_S[pair], case.data(2), handle=PLAIN, gap=0,
+                      pace="full")
+        if group == 0:
+            case.send(port, SMD_E, case.data(2), handle=PLAIN, gap=30,
+                      pace="full")
+
+
 def run_errors(seed):
     """Every error of an mPacket and of a frame, the assembly rules with one
     event for each frame, maximum SDU, gates around edge 2, and colors. The
@@ -779,6 +800,12 @@ def run_errors(seed):
             port = (home + turn) % 8
             block(case, port, max(start, case.free[port] + 12))
         start = max(case.free) + 50
+
+    # an express frame cut after 1,600 bytes, past the length limit, then
+    # runts whose lookups are still out
+    for port in range(8):
+        case.express(port, 1600, PLAIN, cut=True, start=start + 40 * port)
+        pending_lookups(case, port, case.free[port] + 12)
     case.finish()
 
 
