@@ -44,7 +44,7 @@ help:
 
 # continuous integration: the bench in sign-off, the flow through placement,
 # equivalence of the placed netlist, the early sign-off checks and the floorplan check
-CI_STEPS := test-model signoff-bench synth check-table-inputs check-table-inputs-bad place equivalence-placed early \
+CI_STEPS := test-model signoff-bench signoff-bench-revb synth check-table-inputs check-table-inputs-bad place equivalence-placed early \
   check-floorplan check-floorplan-bad pin-map-bad clock-tree-bad four-state-placed four-state-placed-bad
 
 # sign-off: the whole flow from a clean build to GDS, the whole sign-off run, and the checks of the
@@ -72,7 +72,7 @@ signoff:
 	echo "signoff steps: $(words $(SIGNOFF_STEPS)), failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-.PHONY: ci signoff-bench equivalence-placed four-state-placed four-state-placed-bad
+.PHONY: ci signoff-bench signoff-bench-revb equivalence-placed four-state-placed four-state-placed-bad
 
 four-state-placed: place
 	$(MAKE) --no-print-directory four-state-reset FOUR_STATE_NETLIST=$(BUILD)/flow/7_detail_place.v
@@ -84,6 +84,10 @@ signoff-bench:
 	signoff run signoff/psfp.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
+
+# revision B's bench on the patched copy
+signoff-bench-revb: revb-tree
+	signoff run signoff/psfp_revb.toml --only lock,design,bench --out $(BUILD)/signoff/ci_revb
 
 equivalence-placed: place
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/flow/7_detail_place.v

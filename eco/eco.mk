@@ -12,6 +12,23 @@ REVB_INPUTS := $(shell find $(REVB_SOURCES) -type f -not -path '*/__pycache__/*'
   $(REVB_PATCHES) eco/eco.mk
 REVB_MAKE = $(MAKE) --no-print-directory -C $(REVB) BUILD=$(REVB_DIR)/build
 
+# The design description of the copy, with its paths from the project's root, for sign-off.
+define REVB_DESIGN
+import json, sys
+root, name = sys.argv[1], sys.argv[2]
+design = json.load(open(f"{root}/{name}"))
+inside = lambda path: f"{root}/{path}"
+design["files"] = [inside(path) for path in design["files"]]
+design["inc"] = [inside(path) for path in design["inc"]]
+design["model"] = inside(design["model"])
+for key in ("files", "inc", "data"):
+    design["bench"][key] = [inside(path) for path in design["bench"][key]]
+design["flow"]["sdc"] = [inside(path) for path in design["flow"]["sdc"]]
+design["bench"]["plusargs"] = [f"{args} +cases={root}/tests/cases/" for args in design["bench"]["plusargs"]]
+json.dump(design, sys.stdout, indent=2)
+endef
+export REVB_DESIGN
+
 .PHONY: revb-tree revb-sim revb-synth
 
 revb-tree: $(REVB)/tree.stamp
@@ -28,6 +45,7 @@ $(REVB)/tree.stamp: $(REVB_INPUTS)
 	  patch -p1 --no-backup-if-mismatch --forward -d $(REVB) -i $(CURDIR)/$$file < /dev/null \
 	    || { echo "$$file does not apply"; exit 1; }; \
 	done
+	python3 -c "$$REVB_DESIGN" $(REVB) design.json > $(REVB)/design_revb.json
 	touch $@
 
 revb-sim: revb-tree

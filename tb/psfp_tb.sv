@@ -237,8 +237,13 @@ module psfp_tb;
   bit     host_abort;
   bit     injection_pending;
 
+  // revision B's copy runs from the project's root with its own cases
   function automatic string path(string kind);
-    return {"tests/cases/", test, ".", kind, ".hex"};
+    string folder;
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases/";
+    end
+    return {folder, test, ".", kind, ".hex"};
   endfunction
 
   task automatic fail(string message);
