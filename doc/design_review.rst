@@ -6,7 +6,11 @@ part once more, by working concrete cases through it. Each row gives the
 failing case, its severity, the change made or the reason for none, and the
 test or run that covers it. Rows R1 to R9 come from the first review, S1 to
 S6 from the second and B1 to B9 from the review of revision B. The revision
-B bench cases named below have not been run yet.
+B bench cases named below are in the octets run of revision B's bench, which
+passes in sign-off's bench check of revision B. That run holds cases for B1 to
+B3 and B5 to B7, and for B4 only the limits read after a core reset; the
+frames that wait through refresh and meter-access slots (B4), B8 and B9 have
+no case yet.
 
 .. list-table::
    :header-rows: 1
