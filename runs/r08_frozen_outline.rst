@@ -11,7 +11,7 @@ carry the same wires in a fifth less area.
 
 Every trial below ran from the synthesized netlist of the frozen RTL through
 floorplan, scan, placement, the clock tree and global routing, at 8 threads
-(fp8 and fp9 at 4). Slacks are at the slow corner with global-route
+(fp8 to fp12 at 4). Slacks are at the slow corner with global-route
 parasitics, before the repair on the routes. "Over SRAM" counts nets whose
 global route runs more than 10 um inside an SRAM, where met1 to met4 are
 blocked; each one adds about 35 gcells of overflow over the SRAM rows.
@@ -78,6 +78,8 @@ fp6   95 / 28 / 100  70 / 80 / 115 / 46 / 115 / 43     112    9,041    -3.38 / -
 fp7   as fp6         as fp6                            126    10,215   -2.79 / -267
 fp8   as fp6         as fp6                            157    12,455   -3.22 / -433
 fp9   95 / 28 / 100  70 / 80 / 108 / 60 / 101 / 57     198    15,724   -4.85 / -1079
+fp10  as fp7         as fp7                            175    13,907   -3.80 / -482
+fp12  as fp4         as fp4                            130    10,904   -5.18 / -847
 ===== ============== ================================= ====== ======== ============
 
 W, G and E are the west strip, the column gap and the east strip. The r07 row
