@@ -157,7 +157,7 @@ pin-map-bad:
 	@mkdir -p $(FLOW_DIR)
 	@status=0; python3 scripts/pin_map.py --def tests/cases/missing.def --source bad > $(FLOW_DIR)/pin_map_bad.txt 2>&1 \
 	  || status=$$?; test $$status -eq 2 || { echo "missing layout not rejected"; exit 1; }
-	@status=0; python3 scripts/pin_map.py --def tests/cases/pin_map_bad.def --source bad --out $(FLOW_DIR)/pin_map_bad.rst \
+	@status=0; python3 scripts/pin_map.py --def tests/cases/pin_map_bad_layout.txt --source bad --out $(FLOW_DIR)/pin_map_bad.rst \
 	  >> $(FLOW_DIR)/pin_map_bad.txt 2>&1 || status=$$?; \
 	  test $$status -eq 1 && grep -q 'reaches no edge' $(FLOW_DIR)/pin_map_bad.txt || { echo "stray pin not rejected"; exit 1; }
 	@echo "pin map: 2 bad inputs rejected"
