@@ -63,14 +63,15 @@ $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(FLOW_DIR)/$(1).sum
 	@start=$$$$(date +%s); \
 	FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(wildcard $(FLOW_SDC)) \
 	  FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
-	  FLOW_SC_LEF=$(FLOW_SC_LEF) FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_OUTPUT=$(FLOW_DIR)/$(1) $(if $(filter %.odb,$(2)),FLOW_INPUT_DB=$(2)) \
+	  FLOW_SC_LEF=$(FLOW_SC_LEF) FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_OUTPUT=$(FLOW_DIR)/$(1) $(if $(filter %.odb,$(2)),FLOW_INPUT_DB=$(filter %.odb,$(2))) \
+	  FLOW_PINS_DEF=$(FLOW_PINS_DEF) \
 	  $(PLACE_RUN) flow/$(3).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { rm -f $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def; tail -20 $(FLOW_DIR)/$(1).log; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/runtime.txt
 endef
 
 $(eval $(call flow_stage,1_floorplan,$(FLOW_NETLIST),floorplan))
-$(eval $(call flow_stage,2_pins,$(FLOW_DIR)/1_floorplan.odb,pins))
+$(eval $(call flow_stage,2_pins,$(FLOW_DIR)/1_floorplan.odb $(FLOW_PINS_DEF),pins))
 $(eval $(call flow_stage,3_pdn,$(FLOW_DIR)/2_pins.odb,pdn))
 $(eval $(call flow_stage,4_scan_swap,$(FLOW_DIR)/3_pdn.odb,scan_swap))
 $(eval $(call flow_stage,5_global_place,$(FLOW_DIR)/4_scan_swap.odb,global_place))

@@ -11,6 +11,54 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
+# Revision B keeps every pin of revision A: with FLOW_PINS_DEF, each pin takes the layer and shape
+# that it has in that layout, and a pin missing on either side stops the stage.
+proc copy_pins {block def_file} {
+  set tech [ord::get_db_tech]
+  set text [read [set channel [open $def_file]]]
+  close $channel
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "$def_file has no PINS section"
+  }
+  set copied {}
+  foreach record [split $section ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s} $record -> name]} {
+      continue
+    }
+    if {[regexp {USE (POWER|GROUND)} $record]} {
+      continue
+    }
+    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*(PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} \
+          $record -> layer x0 y0 x1 y1 status x y]} {
+      error "pin $name in $def_file has no shape and north-facing place that this stage reads"
+    }
+    set name [string map {\\ {}} $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $def_file is not in the netlist"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    lappend copied $name
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $copied} {
+      error "pin [$bterm getName] has no place in $def_file"
+    }
+  }
+  puts "copied [llength $copied] pins from $def_file"
+}
+
+if {[info exists ::env(FLOW_PINS_DEF)] && $::env(FLOW_PINS_DEF) ne ""} {
+  copy_pins $block $::env(FLOW_PINS_DEF)
+  save_stage
+  exit
+}
+
 # bus widths, to split each mac_ bus into eight ports
 set widths [dict create]
 foreach bterm [$block getBTerms] {
@@ -44,20 +92,28 @@ foreach bterm [$block getBTerms] {
 # it to the middle of the channel above, and its west port takes the upper half of that, so that a
 # port's pins and merge unit stay level with its own SRAM.
 set buffers [port_buffers $block]
-set table_top 0
+set spans {}
+for {set row 0} {$row < 4} {incr row} {
+  set box [[dict get $buffers [expr {2 * $row}]] getBBox]
+  lappend spans [list $row [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set table_bottom Inf
+set table_top -Inf
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && $inst ni [dict values $buffers]} {
+    set table_bottom [expr {min($table_bottom, [[$inst getBBox] yMin] / double($dbu))}]
     set table_top [expr {max($table_top, [[$inst getBBox] yMax] / double($dbu))}]
   }
 }
-for {set row 0} {$row < 4} {incr row} {
-  set box [[dict get $buffers [expr {2 * $row}]] getBBox]
-  set bottom($row) [expr {[$box yMin] / double($dbu)}]
-  set top($row) [expr {[$box yMax] / double($dbu)}]
-}
-for {set row 0} {$row < 4} {incr row} {
-  set band_top [expr {$row == 0 ? $core_top : ($bottom([expr {$row - 1}]) + $top($row)) / 2.0}]
-  set band_bottom [expr {($bottom($row) + ($row == 3 ? $table_top : $top([expr {$row + 1}]))) / 2.0}]
+lappend spans [list T $table_bottom $table_top]
+set spans [lsort -real -decreasing -index 2 $spans]
+for {set index 0} {$index < [llength $spans]} {incr index} {
+  lassign [lindex $spans $index] row bottom top
+  if {$row eq "T"} {
+    continue
+  }
+  set band_top [expr {$index == 0 ? $core_top : ([lindex $spans [expr {$index - 1}] 1] + $top) / 2.0}]
+  set band_bottom [expr {$index == [llength $spans] - 1 ? $core_bottom : ($bottom + [lindex $spans [expr {$index + 1}] 2]) / 2.0}]
   set middle [expr {($band_top + $band_bottom) / 2.0}]
   set_io_pin_constraint -pin_names [dict get $lane_pins [expr {2 * $row}]] \
     -region [format "left:%.2f-%.2f" $middle $band_top]

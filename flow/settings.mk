@@ -23,17 +23,20 @@ MAX_ROUTING_LAYER = met4
 BUFFER_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
 FILTER_TABLE_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
 METER_TABLE_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
-WEST_STRIP = 95
-WEST_REACH = 260
-# The east strip is wider than the 70 um first planned, because the gather unit's bit slices carry
-# every port's read data up and down it, and the column gap needs less once the requests no longer
-# run down it.
-EAST_STRIP = 100
-SOUTH_CHANNEL = 70
+WEST_STRIP = 75
+WEST_REACH = 280
+EAST_STRIP = 110
 CHANNEL_MIN = 30
-READ_CHANNEL = 40
-NORTH_CHANNEL = 35
-TABLE_CHANNEL = 80
+# The table row stands between the port rows, so that requests, lookups and read data cross at most
+# two SRAM rows. Channel heights are from the north, one step of the SRAM grid short of a multiple,
+# so that no height is lost to the grid.
+ROW_ORDER = 0 1 T 2 3
+CHANNEL_HEIGHTS = 0 100.9 94.0 94.0 100.9 35.6
+ENGINE_READ_BAND = 14
+# The gather stays within 1000 um of the middle of the east strip and reaches 150 um into the
+# channels beside the tables, so that its bit slices do not run the length of the strip.
+GATHER_SPAN = 1000
+EAST_REACH = 150
 READ_CHANNEL_DENSITY = 25
 MOUTH_BLOCKAGE = 30
 # SRAM top edges sit 0.8 um above the router's 6.9 um grid, an offset known to route into their
@@ -47,7 +50,7 @@ TAP_DISTANCE = 14
 # pins
 IO_PLACER_H = met3
 IO_PLACER_V = met2
-OUT_PIN_SPAN = 1200
+OUT_PIN_SPAN = 600
 
 # power grid
 POWER_NET = vccd1

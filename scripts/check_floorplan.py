@@ -120,36 +120,46 @@ def check_outline(layout, settings, sites, report):
     return core
 
 
+def row_order(settings):
+    return settings.get("ROW_ORDER", "0 1 2 3 T").split()
+
+
+def macro_spans(rows, filter_box, meter_box, settings):
+    """Macro rows from the north as (name, bottom, top), in the order that ROW_ORDER gives."""
+    spans = {str(row): (rows[row][0][1], rows[row][0][3]) for row in range(4)}
+    spans["T"] = (min(filter_box[1], meter_box[1]), max(filter_box[3], meter_box[3]))
+    return [(name, *spans[name]) for name in row_order(settings)]
+
+
 def check_macros(buffers, filter_table, meter_table, masters, core, settings, report):
     boxes = {port: box(component, masters) for port, component in buffers.items()}
     rows = [(boxes[2 * row], boxes[2 * row + 1]) for row in range(4)]
     filter_box = box(filter_table, masters)
     meter_box = box(meter_table, masters)
+    spans = macro_spans(rows, filter_box, meter_box, settings)
 
     aligned = all(west[1] == east[1] and west[2] < east[0] for west, east in rows)
     columns = all(rows[row][0][0] == rows[0][0][0] and rows[row][1][0] == rows[0][1][0] for row in range(4))
-    stacked = all(rows[row][0][1] > rows[row + 1][0][3] for row in range(3))
-    tables = (filter_box[0] == rows[0][0][0] and meter_box[2] == rows[0][1][2]
-              and max(filter_box[3], meter_box[3]) < rows[3][0][1])
+    stacked = all(spans[index][1] > spans[index + 1][2] for index in range(len(spans) - 1))
+    tables = filter_box[0] == rows[0][0][0] and meter_box[2] == rows[0][1][2]
     report.check("macro arrangement", aligned and columns and stacked and tables,
-                 "ports in four rows of two from port 0 at the north-west, the filter table under the west "
-                 "column and the meter table under the east one")
+                 f"macro rows from the north {' '.join(row_order(settings))} (ports 2r and 2r+1, T the tables), "
+                 "port 0 at the north-west, the filter table in the west column and the meter table in the east one")
 
-    # channels between the rows from the north, the even ones read channels
-    table_top = max(filter_box[3], meter_box[3])
-    table_bottom = min(filter_box[1], meter_box[1])
-    edges = [core[3]] + [value for row in rows for value in (row[0][3], row[0][1])] + [table_top, table_bottom, core[1]]
-    heights = [edges[2 * index] - edges[2 * index + 1] for index in range(6)]
-    names = ["C0", "C1", "C2", "C3", "C4", "south"]
+    # channels between the rows from the north
+    edges = [core[3]] + [value for _, bottom, top in spans for value in (top, bottom)] + [core[1]]
+    heights = [edges[2 * index] - edges[2 * index + 1] for index in range(len(spans) + 1)]
+    names = [f"C{index}" for index in range(len(spans))] + ["south"]
     minimum = float(settings["CHANNEL_MIN"])
     report.check("channels", min(heights) >= minimum,
                  ", ".join(f"{name} {height:.2f}" for name, height in zip(names, heights))
                  + f" um, at least {minimum:g}")
 
     faults = []
-    macro_rows = [[buffers[2 * row], buffers[2 * row + 1]] for row in range(4)] + [[filter_table, meter_table]]
-    for row, members in enumerate(macro_rows):
-        read = "north" if row % 2 == 0 else "south"
+    macro_rows = {str(row): [buffers[2 * row], buffers[2 * row + 1]] for row in range(4)}
+    macro_rows["T"] = [filter_table, meter_table]
+    for row, members in macro_rows.items():
+        read = "north" if row == "T" or int(row) % 2 == 0 else "south"
         write = "south" if read == "north" else "north"
         for component in members:
             if component.orient in ROTATED:
@@ -158,8 +168,9 @@ def check_macros(buffers, filter_table, meter_table, masters, core, settings, re
                 faults.append(f"{plain(component.name)} {component.orient} reads "
                               f"{placed_side(component, masters, 'dout1')}, its read channel is {read}")
     report.check("macro orientation", not faults,
-                 few(faults) if faults else "every read port faces C0, C2 or C4, every write port C1, C3 "
-                 "or the south channel")
+                 few(faults) if faults else "the even port rows and the tables read north, the odd port rows "
+                 "south, so that each pair of port rows shares its write channel")
+    macro_rows = list(macro_rows.values())
 
     west = rows[0][0][0] - core[0]
     east = core[2] - rows[0][1][2]
@@ -200,26 +211,24 @@ def check_macros(buffers, filter_table, meter_table, masters, core, settings, re
     return rows, filter_box, meter_box
 
 
-def regions(core, rows, filter_box, meter_box):
+def regions(core, rows, filter_box, meter_box, settings):
     west_x = rows[0][0][0]
     east_x = rows[0][1][2]
-    buffer_bottom = rows[3][0][1]
-    table_top = max(filter_box[3], meter_box[3])
-    table_bottom = min(filter_box[1], meter_box[1])
+    spans = macro_spans(rows, filter_box, meter_box, settings)
+    names = [f"C{index}" for index in range(len(spans))] + ["south channel"]
+    edges = [core[3]] + [value for _, bottom, top in spans for value in (top, bottom)] + [core[1]]
     found = {
         "west strip": [(core[0], core[1], west_x, core[3])],
         "east strip": [(east_x, core[1], core[2], core[3])],
-        "C0": [(west_x, rows[0][0][3], east_x, core[3])],
-        "C4": [(west_x, table_top, east_x, buffer_bottom)],
-        "engine": [(filter_box[2], table_bottom, meter_box[0], table_top)],
-        "south channel": [(west_x, core[1], east_x, table_bottom)]
-        + [(table[0], table_bottom, table[2], table[1]) for table in (filter_box, meter_box)]
-        + [(table[0], table[3], table[2], table_top) for table in (filter_box, meter_box)],
     }
-    for row in range(1, 4):
-        found[f"C{row}"] = [(west_x, rows[row][0][3], east_x, rows[row - 1][0][1])]
+    for index, name in enumerate(names):
+        found[name] = [(west_x, edges[2 * index + 1], east_x, edges[2 * index])]
     for row in range(4):
         found[f"gap {2 * row}-{2 * row + 1}"] = [(rows[row][0][2], rows[row][0][1], rows[row][1][0], rows[row][0][3])]
+    _, table_bottom, table_top = next(span for span in spans if span[0] == "T")
+    found["table row"] = ([(filter_box[2], table_bottom, meter_box[0], table_top)]
+                          + [(table[0], table_bottom, table[2], table[1]) for table in (filter_box, meter_box)]
+                          + [(table[0], table[3], table[2], table_top) for table in (filter_box, meter_box)])
     return {name: [part for part in parts if part[2] > part[0] and part[3] > part[1]]
             for name, parts in found.items()}
 
@@ -260,6 +269,9 @@ def check_regions(found, cell_boxes, core, macro_boxes, settings, report):
         used = sum(overlap(cell, part) for part in parts for cell in cell_boxes
                    if cell[2] > part[0] and cell[0] < part[2] and cell[3] > part[1] and cell[1] < part[3])
         total = sum(area(part) for part in parts)
+        if total <= 0:
+            report.note(f"region {name:14s} empty in this arrangement")
+            continue
         density = 100 * used / total
         report.note(f"region {name:14s} {total:9.0f} um2 {density:5.1f}%")
         if density > limit:
@@ -628,7 +640,7 @@ def main():
     rows = None
     if meter_table is not None:
         rows, filter_box, meter_box = check_macros(buffers, filter_table, meter_table, masters, core, settings, report)
-        check_regions(regions(core, rows, filter_box, meter_box), cell_boxes, core, macro_boxes, settings, report)
+        check_regions(regions(core, rows, filter_box, meter_box, settings), cell_boxes, core, macro_boxes, settings, report)
     spans = check_pins(layout, settings, report)
     if rows is not None:
         check_merge_units(layout, masters, spans, rows, settings, report)

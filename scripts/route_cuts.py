@@ -301,12 +301,12 @@ def macro_rows(layout, masters):
     return rows
 
 
-def cut_lines(rows):
+def cut_lines(rows, order):
     horizontal = []
-    for index, row in enumerate(rows):
+    for label, row in zip(order, rows):
         low = max(macro[1] for macro in row)
         high = min(macro[3] for macro in row)
-        name = f"row {index} (ports {2 * index} and {2 * index + 1})" if index < 4 else "table row"
+        name = "table row" if label == "T" else f"row {label} (ports {2 * int(label)} and {2 * int(label) + 1})"
         horizontal.append((name, (low + high) / 2))
     west, east = rows[0]
     vertical = [("west column, west edge", west[0] + 1), ("west column, middle", (west[0] + west[2]) / 2),
@@ -490,7 +490,8 @@ def main():
     labels = {net: netlist.label(net) for net in layout.nets}
     cuts = Cuts(core, layers, signal_layers, adjustments, layout.stripes, pin_points(layout, masters), segments, labels)
     macros = [macro for row in rows for macro in row]
-    horizontal, vertical = cut_lines(rows)
+    order = settings.get("ROW_ORDER", "0 1 2 3 T").split()
+    horizontal, vertical = cut_lines(rows, order)
     lines = ["Horizontal cuts through the middle of each SRAM row, crossed on the vertical layers"]
     for name, y in horizontal:
         cuts.report(name, y, True, [(macro[0], macro[2]) for macro in macros if macro[1] < y < macro[3]],
@@ -504,7 +505,8 @@ def main():
     for name, count, raw, adjusted in cuts.summary:
         lines.append(f"{name:28s} {count:6d} {adjusted:7.0f} {100 * count / max(adjusted, 1):5.0f}%")
 
-    found = regions(core, [(row[0], row[1]) for row in rows[:4]], *sorted(rows[4]))
+    by_label = dict(zip(order, rows))
+    found = regions(core, [tuple(by_label[str(row)]) for row in range(4)], *sorted(by_label["T"]), settings)
     over = Counter()
     count = Counter()
     for direction, capacity, usage, x0, y0, x1, y1 in congested:
