@@ -49,7 +49,7 @@ CI_STEPS := test-model signoff-bench signoff-bench-revb synth check-table-inputs
 
 # sign-off: the whole flow from a clean build to GDS, the whole sign-off run, and the checks of the
 # project's own on the routed design
-SIGNOFF_STEPS := views signoff-run check-layout clock-tree four-state-reset scan-shift-final
+SIGNOFF_STEPS := views signoff-run check-layout clock-tree four-state-reset scan-shift-final $(REVB_SIGNOFF_STEPS)
 
 .PHONY: signoff signoff-run check-layout scan-shift-final
 

@@ -53,3 +53,44 @@ revb-sim: revb-tree
 
 revb-synth: revb-tree
 	$(REVB_MAKE) SYNTH_DIR=$(REVB_DIR)/synth synth
+
+# revision B layout
+# The flow runs on revision B's netlist with revision A's floorplan settings, and every pin takes the
+# layer and shape that it has in revision A's layout. Revision A places its pins once, ahead of the
+# grid, and no later stage moves them, so its pin stage is the source.
+REVB_FLOW_DIR := $(BUILD)/flow_revb
+REVB_FLOW = $(MAKE) --no-print-directory FLOW_NETLIST=$(REVB)/synth/psfp.v FLOW_DIR=$(REVB_FLOW_DIR) \
+  FLOW_PINS_DEF=$(FLOW_DIR)/2_pins.def FLOW_SDC=$(REVB)/constraints/psfp_func.sdc
+
+.PHONY: revb-views revb-place
+
+revb-place: revb-synth $(FLOW_DIR)/2_pins.def
+	$(REVB_FLOW) place
+
+revb-views: revb-synth $(FLOW_DIR)/2_pins.def
+	$(REVB_FLOW) views
+
+# revision B's sign-off and own checks on its final layout, beside revision A's
+REVB_UTILIZATION_MAX := 48
+REVB_SIGNOFF_STEPS := revb-views signoff-run-revb check-layout-revb clock-tree-revb four-state-reset-revb \
+  scan-shift-final-revb
+
+.PHONY: signoff-run-revb check-layout-revb clock-tree-revb four-state-reset-revb scan-shift-final-revb
+
+signoff-run-revb: revb-views
+	signoff run signoff/psfp_revb.toml --out $(BUILD)/signoff/psfp_revb $(SIGNOFF_RUN_ARGS)
+
+check-layout-revb: revb-views
+	$(FLOW_CHECK) --final --utilization-max $(REVB_UTILIZATION_MAX) --def $(REVB_FLOW_DIR)/psfp.def \
+	  --settings $(FLOW_SETTINGS) --report $(REVB_FLOW_DIR)/layout_check.txt
+
+clock-tree-revb: revb-views
+	$(MAKE) --no-print-directory clock-tree CLOCK_TREE_NETLIST=$(REVB_FLOW_DIR)/psfp.v \
+	  CLOCK_TREE_SPEF=$(REVB_FLOW_DIR)/psfp.spef CLOCK_TREE_DIR=$(BUILD)/clock_tree_revb
+
+four-state-reset-revb: revb-views
+	$(MAKE) --no-print-directory four-state-reset FOUR_STATE_NETLIST=$(REVB_FLOW_DIR)/psfp.v \
+	  FOUR_STATE_BUILD=$(BUILD)/four_state_revb
+
+scan-shift-final-revb: revb-views
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVB_FLOW_DIR)/psfp.v SCAN_BUILD=$(BUILD)/scan_revb

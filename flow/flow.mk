@@ -111,8 +111,13 @@ $(FLOW_DIR)/psfp_fast.lib: $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/psfp_min.spef f
 	  VIEW_CORNER=fast VIEW_LIB_FILE=$(FAST_LIB_FILE) VIEW_SPEF=$(FLOW_DIR)/psfp_min.spef \
 	  $(PLACE_RUN) flow/abstract.tcl > $(FLOW_DIR)/abstract_fast.log 2>&1 || { tail -20 $(FLOW_DIR)/abstract_fast.log; exit 1; }
 
+# the shift mode's constraints beside the functional ones that the layout wrote
+FLOW_SHIFT_SDC ?= $(dir $(FLOW_SDC))psfp_shift.sdc
+$(FLOW_DIR)/psfp_shift.sdc: $(FLOW_SHIFT_SDC)
+	cp $< $@
+
 views: $(addprefix $(FLOW_DIR)/psfp.,def v spef sdc gds lef) $(FLOW_DIR)/psfp_min.spef \
-  $(FLOW_DIR)/psfp_slow.lib $(FLOW_DIR)/psfp_fast.lib
+  $(FLOW_DIR)/psfp_slow.lib $(FLOW_DIR)/psfp_fast.lib $(FLOW_DIR)/psfp_shift.sdc
 
 $(FLOW_DIR)/9_route_global_congestion.rpt $(FLOW_DIR)/9_route_global.segments: $(FLOW_DIR)/9_route_global.odb
 
@@ -137,8 +142,12 @@ check-floorplan-bad:
 	  > $(FLOW_DIR)/bad_missing.txt || status=$$?; \
 	  test $$status -eq 2 && grep -q 'no such file' $(FLOW_DIR)/bad_missing.txt \
 	  || { echo "missing layout not rejected"; exit 1; }
-	@grep -h '^FAIL macro orientation\|^FAIL west pins\|^ERROR' $(FLOW_DIR)/bad_*.txt
-	@echo "floorplan check: 3 bad inputs rejected"
+	@status=0; $(FLOW_CHECK) --def tests/cases/floorplan_bad_layout.txt --settings $(FLOW_SETTINGS) --final \
+	  --utilization-max 0.001 > $(FLOW_DIR)/bad_utilization.txt || status=$$?; \
+	  test $$status -eq 1 && grep -q '^FAIL utilization: .* at most 0.001%' $(FLOW_DIR)/bad_utilization.txt \
+	  || { echo "layout over the utilization bar not rejected"; exit 1; }
+	@grep -h '^FAIL macro orientation\|^FAIL west pins\|^FAIL utilization\|^ERROR' $(FLOW_DIR)/bad_*.txt
+	@echo "floorplan check: 4 bad inputs rejected"
 
 ROUTE_CUTS = $(FLOW_PYTHON) scripts/route_cuts.py --settings $(FLOW_SETTINGS) --def $(FLOW_DIR)/9_route_global.def \
   --segments $(FLOW_DIR)/9_route_global.segments --congestion $(FLOW_DIR)/9_route_global_congestion.rpt

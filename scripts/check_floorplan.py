@@ -237,7 +237,7 @@ def area(rectangle):
     return (rectangle[2] - rectangle[0]) * (rectangle[3] - rectangle[1])
 
 
-def check_density(masters, core, macro_boxes, cells, settings, report, final):
+def check_density(masters, core, macro_boxes, cells, settings, report, final, bar=None):
     core_area = area(core)
     macro_area = sum(area(macro) for macro in macro_boxes)
     cell_boxes = [box(component, masters) for component in cells]
@@ -246,7 +246,11 @@ def check_density(masters, core, macro_boxes, cells, settings, report, final):
     utilization = 100 * cell_area / (core_area - macro_area)
     # A placement may stay under the target, which leaves room for the tree and repair. The final
     # layout must hold the target itself, since the outline is sized to it.
-    if final:
+    if final and bar is not None:
+        report.check("utilization", utilization <= bar,
+                     f"{cell_area:.0f} um2 of cells over {core_area - macro_area:.0f} um2 = {utilization:.1f}%, "
+                     f"at most {bar:g}%")
+    elif final:
         tolerance = float(settings["UTILIZATION_TOLERANCE"])
         report.check("utilization", abs(utilization - target) <= tolerance,
                      f"{cell_area:.0f} um2 of cells over {core_area - macro_area:.0f} um2 = {utilization:.1f}%, "
@@ -600,6 +604,8 @@ def main():
     parser.add_argument("--limits", required=True, help="the specification's limits (TOML)")
     parser.add_argument("--report", help="also write the report to this file")
     parser.add_argument("--final", action="store_true", help="hold the routed layout to the utilization target")
+    parser.add_argument("--utilization-max", type=float,
+                        help="with --final, hold utilization under this bar in place of the target")
     args = parser.parse_args()
 
     try:
@@ -635,7 +641,8 @@ def main():
     macros = [component for component in layout.components.values()
               if masters[component.master].cell_class.startswith("BLOCK")]
     macro_boxes = [box(component, masters) for component in macros]
-    cell_boxes = check_density(masters, core, macro_boxes, cells, settings, report, args.final)
+    cell_boxes = check_density(masters, core, macro_boxes, cells, settings, report, args.final,
+                                   args.utilization_max)
     check_keepouts(cells, cell_boxes, macro_boxes, settings, report)
     rows = None
     if meter_table is not None:
