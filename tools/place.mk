@@ -1,5 +1,5 @@
 PLACE_TOOL ?= laypnr
-PLACE_THREADS ?= $(or $(THREADS),8)
+PLACE_THREADS ?= $(or $(THREADS),4)
 PLACE_RUN = $(PLACE_TOOL) -no_init -no_splash -threads $(PLACE_THREADS) -exit
 
 # The layout tool gives upper layers closer tracks than the technology's once a die is overfull,
