@@ -230,10 +230,11 @@ excluded) over the core area less the SRAM footprints. It is 43.5% in
 revision A, so the core area is the SRAM area (2.75 mm2) plus the cell area
 divided by 0.435.
 
-The eight port buffers stand in four rows of two, above a fifth row that
-holds the two tables and the engine. Rows face each other in pairs, so that
-each SRAM's write side faces a write channel and its read side a read
-channel. No region's cell density may exceed 55%.
+The eight port buffers stand in four rows of two, with a fifth row that
+holds the two tables between the second and the third. Rows of port buffers
+face each other in pairs, so that each SRAM's write side faces a write
+channel and its read side a read channel. No region's cell density may
+exceed 55%.
 
 The outline is fixed at RTL freeze by the specification's limits: a die of
 at most 4,150,000 um2, which is 43.5% for the routed cell area of
@@ -241,62 +242,77 @@ at most 4,150,000 um2, which is 43.5% for the routed cell area of
 die of 1610.36 x 2574.56 um with a core of 1589.76 x 2551.36 um. Revision B
 keeps it, with every pin.
 
-The channels, not the strips, bind. A cut through an SRAM row offers about
-three vertical tracks per micron of strip or gap (met2 and most of met4),
-and the placed design needs at most 150 nets across the west strip, 94
-across the east strip and 76 across the gap, so those widths follow from the
-cells that they hold. A channel offers about three horizontal tracks per
-micron (met3, and half of met1 beside the cells), and about 300 nets span an
-SRAM column in each write channel, because the write address and control
-pins sit on the SRAM's west edge and its data pins along the west third of
-the write edge. The counts come from ``scripts/crossings.tcl`` and are listed
-in the run records. The widths now stand as follows:
+A cut through an SRAM row offers 682 vertical tracks (met2, and met4
+between its straps) in the west strip, the column gap and the east strip
+together, whatever their widths, because the SRAM columns take the rest of
+the core. A channel offers about three horizontal tracks per micron. The
+nets that must cross each row come from the data flow: every port's read
+data to the gather, the merge units' requests to the request units beside
+the engine, the south pins' wires to the registers and the engine, and each
+port buffer's nets between its write and read sides. With the tables in the
+south row, every port's requests cross every row below it. With the tables
+in the middle row, none crosses more than two rows. The counts come from
+``scripts/route_cuts.py`` (``make route-report``) and are listed in the run
+records.
+
+The widths, from the west:
 
 =================== ========= ==========================================
 part                width     holds
 =================== ========= ==========================================
-west strip          95.2 um   lane inputs and merge units, fenced by port
-                              beside each port's pins, reaching 260 um
+west strip          75.4 um   lane inputs and merge units, fenced by port
+                              beside each port's pins, reaching 280 um
                               into the channel beside them
 SRAM column         683.1 um  port buffers 0, 2, 4, 6 and the filter table
-column gap          28.1 um   vertical wires and the clock trunk
+column gap          37.7 um   vertical wires and the clock trunk
 SRAM column         683.1 um  port buffers 1, 3, 5, 7 and the meter table
-east strip          100.3 um  gather registers, output and verdict mux
+east strip          110.4 um  gather registers, output and verdict mux
 =================== ========= ==========================================
 
-and the heights, from the south:
+and the heights, from the north:
 
 =================== ========== ==========================================
 part                height     holds
 =================== ========== ==========================================
-south channel       70.2 um    engine, lookup, registers, request units
-table row           416.5 um   filter table, engine logic, meter table
-C4                  80.3 um    read side of the tables, read capture 6, 7
-rows 6-7, 4-5       416.5 um   port buffers, facing C3 with their write side
-C3                  114.8 um   write control of ports 4 to 7
-C2                  45.8 um    read capture of ports 2 to 5
-rows 2-3, 0-1       416.5 um   port buffers, facing C1 with their write side
-C1                  114.8 um   write control of ports 0 to 3
 C0                  42.9 um    read capture of ports 0 and 1
+rows 0-1            416.5 um   port buffers, write side to C1
+C1                  101.0 um   write control of ports 0 to 3
+rows 2-3            416.5 um   port buffers, write side to C1
+C2                  94.1 um    read side of ports 2 and 3, engine region
+table row           416.5 um   filter table, engine logic, meter table
+C3                  94.1 um    engine region, read side of ports 4 and 5
+rows 4-5            416.5 um   port buffers, write side to C4
+C4                  101.0 um   write control of ports 4 to 7
+rows 6-7            416.5 um   port buffers, write side to C4
+south channel       35.7 um    read capture of ports 6 and 7
 =================== ========== ==========================================
 
-This floorplan does not yet route: its global route overflows by about
-10,000 tracks, in the write channels, C4, the south channel and over the
-SRAMs (run record r08). The outline of the first layouts was 1672 x 2675.2 um
-with a west strip of 140 um, a gap of 44.8 um, write channels of 128.6 um and
-read channels of 66.5 um, and it routed clean at 34.8% utilization.
+The engine region holds the engine, the lookup, the registers and the
+request units of all ports. It takes the table row's band and the halves of
+C2 and C3 beside it, short of a 14 um band along the port rows where their
+read capture stands. The gather is fenced in the east strip within 500 um of
+the die's middle and reaches 150 um into C2 and C3, and the out pins lie
+within 300 um of the middle, so that each port's read data meets the bit
+slices near the middle rather than along the whole strip.
+
+This floorplan does not route. Its global route overflows by 7,959 tracks,
+of which 4,770 are 171 nets taken across the SRAMs, and the cuts beside the
+table row are crossed by 490 and 601 nets of their 682 tracks. The lane
+fences fill the west strip to 60.4% and the engine the table row to 56.1%.
+The study, with the floorplans tried and why each changed, is in run records
+r08 and r10. The outline of the first layouts was 1672 x 2675.2 um with a
+west strip of 140 um, a gap of 44.8 um, write channels of 128.6 um and read
+channels of 66.5 um, and it routed clean at 34.8% utilization.
 
 SRAM top edges sit 0.8 um above a multiple of 6.9 um, a grid that routes into
-their top pins, and each SRAM has a 6 um keep-out. The read channels hold
-little more than the read capture, so global placement keeps them to 25%
-density, except at their west ends where the lane fences reach. Soft
-blockages of 30 um cover the mouths of the channels where they meet the
-strips and the gap. The request units of all ports are fenced beside the
-engine, because in the first placement each port's requests and lookups
-crossed every SRAM row below it. Lane pins lie in the band of their port's
-SRAM row, and the out pins are interleaved by beat slot and spread over
-1,200 um of the east edge. Every port that switches has a buffer beside its
-pin.
+their top pins, and each SRAM has a 6 um keep-out. The channel heights are a
+grid step short of a multiple of 6.9 um, so that no height is lost to that
+grid. C0 and the south channel hold little more than the read capture, so
+global placement keeps them to 25% density, except at their west ends where
+the lane fences reach. Soft blockages of 30 um cover the mouths of the
+channels where they meet the strips and the gap. Lane pins lie in the band
+of their port's SRAM row, and the out pins are interleaved by beat slot.
+Every port that switches has a buffer beside its pin.
 
 Signals route on met1 to met4. Power uses met1 rails, met4 straps and met5
 straps, and reaches each SRAM's ring from met5. The grid is fed at the ends of
