@@ -72,6 +72,12 @@ proc route_in_detail {} {
   detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
     -bridge_antennas
   for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    # A route far from closing is left as it stands, because each further pass of the router takes
+    # its whole time limit and closes nothing.
+    if {[detailed_route_num_drvs] > $::env(ROUTE_OPEN_LIMIT)} {
+      puts "route left open with [detailed_route_num_drvs] violations, no antenna rounds"
+      break
+    }
     set violations [check_antennas]
     puts "antenna round $round: $violations nets"
     if {$violations == 0} {

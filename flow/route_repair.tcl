@@ -52,15 +52,28 @@ proc repair_routed {repairs} {
   route_in_detail
 }
 
-repair_routed {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# A route that the router left far from closing is not repaired, because every repair round routes
+# the design again for the router's whole time limit.
+set drc_report [file rootname $::env(FLOW_INPUT_DB)]_drc.rpt
+if {![file exists $drc_report]} {
+  error "$drc_report is missing"
+}
+set route_violations [regexp -all -line {^violation type:} [read [set channel [open $drc_report]]]]
+close $channel
+puts "detailed route: $route_violations violations in $drc_report"
+set route_open [expr {$route_violations > $::env(ROUTE_OPEN_LIMIT)}]
+
+if {!$route_open} {
+  repair_routed {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
 }
 
 # Nets that this repair buffered can come out of the router longer than their estimate, so design
 # rules are repaired again on the routes as they came out, until the extraction shows none broken.
-for {set round 1} {$round <= $::env(ELECTRICAL_ROUNDS)} {incr round} {
+for {set round 1} {$round <= $::env(ELECTRICAL_ROUNDS) && !$route_open} {incr round} {
   time_extracted $::env(FLOW_OUTPUT)
   set faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "electrical round $round: $faults slew and load faults"

@@ -104,6 +104,8 @@ ANTENNA_ROUNDS = 3
 ANTENNA_MARGIN = 30
 ROUTE_TIME_LIMIT = 900
 ELECTRICAL_ROUNDS = 4
+# a route left with more violations than this gets no antenna or repair rounds
+ROUTE_OPEN_LIMIT = 1000
 
 # finish
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
