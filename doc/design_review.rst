@@ -7,10 +7,10 @@ failing case, its severity, the change made or the reason for none, and the
 test or run that covers it. Rows R1 to R9 come from the first review, S1 to
 S6 from the second and B1 to B9 from the review of revision B. The revision
 B bench cases named below are in the octets run of revision B's bench, which
-passes in sign-off's bench check of revision B. That run holds cases for B1 to
-B3 and B5 to B7, and for B4 only the limits read after a core reset; the
-frames that wait through refresh and meter-access slots (B4), B8 and B9 have
-no case yet.
+passes in sign-off's bench check of revision B, and the octet model is the
+engine model's extension in revision B's copy (Protocol models chapter).
+Cases cover B1 to B7. B8 and B9 concern figures of the documents, and no run
+measures them yet.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +166,10 @@ no case yet.
        reaches the pins may or may not include the frame, a later one never
        does, and nothing else is free. The Specification keeps the check
        edge for the RTL.
-     - revision B bench, gate openings at each edge between a frame's gate
-       sample and its verdict, behind refresh slots and meter accesses
+     - revision B bench, openings at each edge from 4 to 13 after the last
+       word of frames that wait 0 to 3 edges behind a refresh slot (50
+       trials) or a meter access (90 trials), each judged against the
+       window at its verdict edge
    * - B4
      - The slot registers are loaded at every slot start, also in a slot
        that serves a register access or a refresh, so a frame waiting on
@@ -179,8 +181,10 @@ no case yet.
        crossing, and the limit registers' clock gate enabled by their write
        decode or the core reset, so that the synchronous clear takes
        effect.
-     - revision B bench, frames waiting on a gate during refresh and meter
-       access slots, and limits read after a core reset
+     - revision B bench, frames of all ports at the engine's full rate on
+       gates whose limits equal the octets sent, so that refresh and meter
+       read slots start with a frame waiting (case G1), and limits read
+       after a core reset. Octet model.
    * - B5
      - A register reset during a write of ``GATE_LIMIT`` or
        ``GATE_LATCHED`` had no defined outcome.

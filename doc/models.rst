@@ -5,7 +5,8 @@ Two Murphi models check the parts of ``psfp`` whose order rules are easiest
 to get wrong: the merge protocol of one MAC lane with the request queue
 behind it, and the slot and meter pipeline of the engine. Each model holds a
 small version of the logic, cycle by cycle, and a reference that the logic
-is compared with in each reachable state.
+is compared with in each reachable state. Revision B's copy adds a third,
+the octet model, which extends the engine model by the octet check.
 
 ``make model`` translates each model with rumur (Debian package
 ``rumur``), compiles the verifier with ``gcc -O2 -mcx16`` and runs it with
@@ -212,9 +213,10 @@ Left out
 
 The checks ahead of the meter (error code, maximum SDU, gate) appear only
 as a length of zero. Gate sampling, verdict and event routing, the meter
-pass after a core reset, the reserved bits of word 1, the burst sizes in
-words 2 and 3 and revision B's octet counter are not modelled. The register
-side's clock crossing is replaced by an access that can arrive at any edge.
+pass after a core reset, the reserved bits of word 1 and the burst sizes in
+words 2 and 3 are not modelled, and revision B's octet check is left to the
+octet model. The register side's clock crossing is replaced by an access
+that can arrive at any edge.
 
 Results
 -------
@@ -255,6 +257,113 @@ Output of the engine model::
    cover "red frame" hit 67056 times
    No error found.
    12557832 states, 31535400 rules fired in 177s.
+
+Octet model (revision B)
+------------------------
+
+``model/octets.m`` exists in revision B's copy only. It keeps the engine
+model's slot choice, with its waiting limit of 2 slots and the register
+access and refresh that can arrive at any edge, and replaces the meter
+table by the octet state of one gate as the RTL holds it: the gate bit
+sampled at the last edge and at the edge before, the restart flag, the
+count, the latch and the limit register. A slot loads its slot registers at
+its start from the frame that the round robin picks, also when the slot
+serves a register access or a refresh, and judges at S+1. A frame request
+is on the gate or has ``gate_en`` clear. One on the gate may fail rule 1 or
+2, and carries its length and the gate bit sampled when it is made. The
+gate input, a latch clear and a limit write can change at any edge.
+
+================================= ================================== ==========================
+item                              model                              design
+================================= ================================== ==========================
+ports                             1                                  8
+gates                             1                                  32
+count                             0 to 3, held at 3                  0 to 262,143, held there
+``limit``                         1 or 2                             0 to 4,095
+frame length                      1 or 2                             64 to 1,536 octets
+limit register writes             every value of ``limit``,          any 32-bit value
+                                  ``latch_en`` and ``limit_en``
+waiting limit of access, refresh  2 slots                            16 slots
+================================= ================================== ==========================
+
+Lengths, counts and limits are in units of 64 octets. The model leaves the
+count undefined while the restart flag is set, because the check never
+reads it then.
+
+The reference applies each frame at its check edge C = S+1 by rule 4 of
+the Interface chapter's Revision B section, with the changes at the same
+edge in the order of the Specification's Octet check section: a latch clear
+written at C before the frame, a limit write at C after it, and an opening
+sampled at C-1 after it, so that a frame counts in the last opening at or
+before C-2.
+
+======================== =====================================================
+property                 check
+======================== =====================================================
+verdict                  Each frame's result at C (passed, dropped by rule 1
+                         or 2, by rule 3 or by rule 4) equals the
+                         reference's.
+state                    Between edges the count (zero while the restart flag
+                         is set), the latch and the limit register equal the
+                         reference.
+order                    A frame request waits at most 4 slots.
+deadlock                 rumur's deadlock check.
+======================== =====================================================
+
+With the enables of the Specification's Octet check section the model finds
+no error.
+
+Changes that fail
+~~~~~~~~~~~~~~~~~
+
+The model was also run with each of four changes, made in copies that are
+not part of ``model/``, and each failed:
+
+===== ================================================= ============================================
+case  change                                            failure
+===== ================================================= ============================================
+G1    count and latch written in any slot whose         count differs after 14 edges: a refresh slot
+      registers hold a frame on the gate                that had waited 2 slots started while a
+                                                        frame on the gate waited, and counted it
+G2    count kept with the slot and written back at      verdict differs after 6 edges, for a frame
+      S+5                                               in the slot after a frame on the gate
+G3    latch clear acting after the frame at its check   latch differs after 3 edges
+      edge
+G4    the frame's clear of the restart flag winning     count differs after 6 edges: the frame
+      over an opening sampled at C-1                    counted in the new opening
+===== ================================================= ============================================
+
+G1 and G2 are bench cases below. G3 and G4 have none, because at the pins
+both fall where the Interface chapter leaves the outcome free: the clear
+comes after the frame's last word and before its verdict, and the opening
+six edges before the verdict.
+
+Results
+~~~~~~~
+
+``make model`` in revision B's copy runs the three models. One run on four
+threads took 4 minutes 9 seconds with the compilation of the verifiers. The
+octet model gave::
+
+   cover "register slot with a frame on the gate waiting" hit 184320 times
+   cover "refresh slot with a frame on the gate waiting" hit 221184 times
+   cover "frame in the slot after a frame on the gate" hit 3133440 times
+   cover "opening at the check edge" hit 345600 times
+   cover "opening one edge before the check edge" hit 483840 times
+   cover "latch clear at the check edge" hit 1105920 times
+   cover "limit write at the check edge" hit 3932160 times
+   cover "frame that latches the gate" hit 414720 times
+   cover "count held" hit 414720 times
+   No error found.
+   20367360 states, 91726336 rules fired in 63s.
+
+Left out
+~~~~~~~~
+
+Other gates, event requests, reads of the gate registers, the core reset
+and the clock gates of the count and limit registers are not modelled. The
+gate bit is taken when the request is made rather than at edge 2, and the
+edges of a frame's end and verdict at the pins are not modelled.
 
 Bench cases
 -----------
@@ -332,6 +441,30 @@ E2, frame after a register write of word 1
    each trial. A stale timestamp makes it green in the trial with
    back-to-back slots.
 
+G1 and G2 are in the octets run of revision B's bench.
+
+G1, frames waiting on their gates through refresh and register slots
+   Gates 19 to 22 have limits of 48 units (3,072 octets), gates 20 and 22
+   with ``latch_en``, and each gate is closed and opened again. Ports 0 to 7
+   then send 24 frames of 64 octets each, back to back, express on the even
+   ports and preemptable on the odd ones, with ports 2k and 2k+1 on gate
+   19+k and the first frames of the ports ending four edges apart. The
+   register side reads word 0 of meter 63 four times, 200 cycles apart,
+   during the burst. The frames reach the engine at its full rate, so each
+   refresh and each read takes its slot only after waiting 16 slots, while
+   a frame waits. Expected: all 192 frames pass, then one more frame of 64
+   octets on each gate is dropped with code 11 and gates 20 and 22 latch. A
+   frame counted in a refresh or register slot drops a frame of the burst.
+
+G2, back-to-back frames on one gate
+   Gate 3 has a limit of 4 units (256 octets). Port 5 ends a verify
+   mPacket so that it is the port served last, and ports 1, 3, 6 and 7 end
+   frames of 100, 66, 100 and 90 octets on gate 3 in the same cycle, which
+   take back-to-back slots in the order 6, 7, 1, 3. Expected: the frames of
+   ports 6 and 7 pass, port 1's is dropped with code 11 (290 octets) and
+   port 3's passes with the count at 256 exactly. A count written back late
+   lets the frame of port 1 pass.
+
 Mutants that no input reaches
 -----------------------------
 
@@ -392,3 +525,26 @@ check's own build, the testbench's trace of verdicts, beats, events and
 ``mac_ready`` with each mutant on was the same line for line as with none
 (errors and meter runs for the meter, errors and random2 runs for the
 request unit, errors run for the merge unit).
+
+Revision B
+~~~~~~~~~~
+
+Revision B's mutant check leaves the same three survivors and no other
+(29 of 30 and 18 of 20). A frame that rule 4 drops reaches the meter as one
+that rules 1 to 3 drop: the judgement registers mark it failed and load a
+length of zero, so the argument for ``green_now`` holds as it stands. The
+octets run drops such frames, by a latched gate and by a crossing, on a
+meter whose committed bucket holds 1,000 bytes, and then expects a frame
+of 1,000 octets on that meter to be green and word 2 to read an empty
+bucket. With each of the three changes applied by hand to a copy of
+revision B's RTL, every run of revision B's bench passed, and with the
+meter change the trace of the octets and meter runs was the same line for
+line as without it.
+
+Revision B's bench has the octets run in place of random2, which alone
+caught two mutants of revision A's logic: the ready bit that a lookup
+answer sets for a waiting request (``response_done && response_target ==
+TARGET_REQUEST`` inverted) and the closing write of a cut express mPacket
+(``flush_in_range`` inverted). The octets run ends its traffic with short
+and broken mPackets of every kind on all lanes, among them express mPackets
+cut after a byte count that leaves half a buffer word, and catches both.

@@ -427,14 +427,14 @@ can take effect at a slot's write edge S+1:
 - A limit register written at S+1 is used from the next slot on, so the
   write acts after the frame.
 
-The engine model of the Protocol models chapter leaves the octet check out.
-To cover it, the model needs the count, restart flag, limit register and
-latch of one gate with small ranges, frames of two lengths on that gate,
-openings and closings of the gate at any edge, and limit writes and latch
-clears at any edge. Its reference applies each frame at its check edge by
-rule 4 and the order above for changes at the same edge, and the model
-checks that the count and latch after each slot equal the reference, also
-for back-to-back slots on the gate.
+The octet model of the Protocol models chapter extends the engine model by
+the check. It holds the count, restart flag, limit register and latch of
+one gate with small ranges, frames of two lengths on that gate, openings
+and closings of the gate at any edge, and limit writes and latch clears at
+any edge. Its reference applies each frame at its check edge by rule 4 and
+the order above for changes at the same edge, and the model checks that the
+count and latch after each slot equal the reference, also for back-to-back
+slots on the gate.
 
 The limit registers sit beside the counts in the engine. The core side of
 the register port writes and reads them, ``GATE_LATCHED`` and
