@@ -9,14 +9,13 @@ south edge. Nothing connects on the north edge. The die is 1610.36 x
 2574.56 um, which the specification's Floorplan section fixes for both
 revisions, with every pin.
 
-The floorplan inside that outline is not final. Its trial layouts do not yet
-route (run record r08), so the position of a pin along its edge can still
-move when the floorplan changes. The edge and layer of each pin and the
-arrangement by port and beat slot described below follow the
-specification's Floorplan section and stay as they are. Every figure that is measured on a layout
-comes either from run record r07, which was taken in the first, larger
-outline (1672 x 2675.2 um), or from trial layout fp7 of run record r08 in
-the present outline, and each one says which.
+The floorplan inside that outline does not route clean: its global route
+overflows (run record r10), and the routed layout of run record r11 keeps
+the router's violations. The edge, layer and position of every pin are
+those of the layout of commit 5829aa4, which revision B copies pin for pin,
+and they stay as they are. Every figure that is measured on a layout names
+its run record. Figures from run record r07 were taken in the first, larger
+outline (1672 x 2675.2 um).
 
 Pins
 ----
@@ -34,7 +33,7 @@ west        ``mac_valid``, ``mac_ready``, ``mac_data``,      288    by port, por
             ``mac_sop``, ``mac_eop``, ``mac_odd``,                  takes a band level with its own SRAM row
             ``mac_smd``, ``mac_frag``, ``mac_handle``,              (the west port of a row the upper half)
             ``mac_err``                                             and the flow orders its 36 pins in it
-east        ``out_data``                                     128    over 1,200 um centred on the edge, four
+east        ``out_data``                                     128    over 600 um centred on the edge, four
                                                                     beat slots interleaved (bits j+96, j+64,
                                                                     j+32 and j side by side)
 east        ``out_valid``, ``out_ready``, ``out_sof``,       19     in the middle of the ``out_data`` span
@@ -49,16 +48,16 @@ south       ``gate_state``, ``evt_*``, ``reg_*``,            134    along the ed
             ``scan_out[7]``
 =========== ================================================ ====== =========================================
 
-In trial layout fp7 of run record r08 the lane bands lie as follows (centres
-of the outermost pins, in um from the south edge):
+In the layout of commit 5829aa4 (run record r10) the lane bands lie as
+follows (centres of the outermost pins, in um from the south edge):
 
 ===== ================ ===== ================
 port  band (um)        port  band (um)
 ===== ================ ===== ================
-0     2338.2 to 2466.0 4     1304.6 to 1443.3
-1     2078.4 to 2169.5 5     1076.1 to 1146.8
-2     1840.4 to 1969.6 6     832.7 to 927.9
-3     1564.3 to 1783.3 7     555.2 to 759.2
+0     2320.5 to 2438.8 4     804.1 to 1024.4
+1     2068.9 to 2157.3 5     604.2 to 737.5
+2     1835.0 to 1935.6 6     416.5 to 492.7
+3     1545.3 to 1605.1 7     135.0 to 253.3
 ===== ================ ===== ================
 
 The Pin map chapter lists every pin of that layout with its edge, layer,
@@ -250,7 +249,7 @@ and each SRAM's ring is joined from met5. The supply pins are 1.6 x 1.6 um
 squares of met5 at the west and east ends of the met5 straps, so the chip's
 grid must join the block on both of those edges. The straps of the two
 nets alternate, which puts a supply pin every 13.6 um along each edge. In
-trial layout fp7 of run record r08, read at its power grid stage with
+the layout of commit 5829aa4, read at its power grid stage with
 ``scripts/pin_map.py``, each edge has 94 ``vssd1`` pins from 24.48 to
 2554.08 um and 93 ``vccd1`` pins from 38.08 to 2540.48 um.
 
