@@ -292,10 +292,13 @@ view                         contents and what it rests on
 
 The SRAMs have a typical-corner timing view only (1.8 V, 25 C), which both
 models and every sign-off corner use with a derate of 10%. Every timing
-figure on a path through an SRAM is therefore an estimate. The LEF abstract
-and the Liberty models came after run record r07, and no whole sign-off run
-has read them yet. The present outline has no routed layout, so no views of
-it exist yet, and the design is not signed off.
+figure on a path through an SRAM is therefore an estimate. Run record r11
+made every view of both revisions from their routed layouts, whose routes
+are left open with the router's violations, so the views describe a layout
+that does not pass DRC or LVS, and the design is not signed off. In that
+run the clk_core tree reached the registers after 3.52 to 4.16 ns at ss and
+1.48 to 1.81 ns at ff in revision A, and after 3.10 to 3.85 ns and 1.26 to
+1.55 ns in revision B.
 
 Revision B
 ----------
@@ -319,5 +322,6 @@ changes the following:
   which the statistics block must count.
 
 The latencies and the frame rate are those of revision A. Everything inside
-the outline can be laid out again for revision B, so its insertion delay,
-port timing and views are its own and are not measured yet.
+the outline is laid out again for revision B, so its insertion delay, port
+timing and views are its own (run record r11). Its cell area is 627,853 um2,
+48.1% of the free core against the 48% bar.

@@ -505,4 +505,5 @@ revision A. Revision B at about 622,200 um2 comes to 47.7%, a margin of 0.3
 points (about 4,000 um2), so the estimate leaves little room for error. The
 added cells are placed with the engine in the south channel and the table
 row, whose density against the 55% cap is checked at the first placement
-of revision B.
+of revision B. The routed layout of run record r11 has 627,853 um2 of
+cells, 48.1%, which misses the bar by 0.1 point on a route left open.

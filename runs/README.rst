@@ -32,6 +32,10 @@ r08 frozen outline, fp7     global route         -2.79 (c) -266.62    not read 1
                                                                                                       run
 r09 first outline, flow of  GDS, partial (g)     +0.108    0.00       +0.075   269 tracks (f)         not   not read
 e322f36                                                                                               run
+r10 middle table row, m8    global route         -3.25 (c) not read   not read 7,959 tracks           not   not read
+                                                                                                      run
+r11 release, revision A     GDS, sign-off (h)    -1.780    -23.9      -0.018   7,959 tracks (i)       4,280 568,012 um2
+r11 release, revision B     GDS, sign-off (h)    -0.644    -11.5      +0.031   17,225 tracks (i)      13635 627,853 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -41,6 +45,8 @@ violations. (e) the worst setup figure of r06 is shift-mode recovery; in
 functional mode it is -0.102 ns. (f) detailed routing ended with 0
 violations; the global-route overflow was read again by running the flow of that
 commit to global routing on this machine at 4 threads. (g) sign-off's slack, electrical, antenna, clocks, routing and
-parasitics checks alone, recorded in r07. From r05 on, slacks and the DRC count
+parasitics checks alone, recorded in r07. (h) whole sign-off runs with
+``--release``. (i) detailed routing ended with 21,417 (A) and 28,924 (B)
+violations by sign-off's count; the route is left open. From r05 on, slacks and the DRC count
 (markers of the kit's deck) are sign-off's, at the slow corner for setup and
 the worst corner for hold.

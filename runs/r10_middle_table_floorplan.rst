@@ -83,6 +83,12 @@ over the SRAMs. In m8 the west strip holds its lane fences at 60.4% density
 and the table row its engine at 56.1%, against the 55% bar; the caps that
 brought them under the bar (t3) put C2 and C3 over it.
 
+The global route of m8 by gcell (darker is fuller, black is over its
+tracks; from ``make route-report``):
+
+.. image:: r10_congestion.png
+   :width: 300
+
 Status
 ------
 
