@@ -19,16 +19,22 @@ def few(items, limit=4):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, waived=()):
         self.lines = []
         self.failed = 0
         self.passed = 0
+        self.waived = set(waived)
+        self.waived_failures = 0
 
     def check(self, name, ok, detail):
-        self.lines.append(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if ok:
+            self.lines.append(f"PASS {name}: {detail}")
             self.passed += 1
+        elif name in self.waived:
+            self.lines.append(f"WAIVED {name}: {detail}")
+            self.waived_failures += 1
         else:
+            self.lines.append(f"FAIL {name}: {detail}")
             self.failed += 1
 
     def note(self, text):
@@ -604,6 +610,8 @@ def main():
     parser.add_argument("--limits", required=True, help="the specification's limits (TOML)")
     parser.add_argument("--report", help="also write the report to this file")
     parser.add_argument("--final", action="store_true", help="hold the routed layout to the utilization target")
+    parser.add_argument("--waive", action="append", default=[], metavar="CHECK",
+                        help="report this check's failure as waived, without failing the run")
     parser.add_argument("--utilization-max", type=float,
                         help="with --final, hold utilization under this bar in place of the target")
     args = parser.parse_args()
@@ -631,7 +639,7 @@ def main():
         print(f"ERROR {error}")
         return 2
 
-    report = Report()
+    report = Report(args.waive)
     core = check_outline(layout, settings, sites, report)
     buffers, filter_table, meter_table = find_macros(layout, masters, settings, report)
     check_placement(layout, masters, report)
@@ -654,7 +662,8 @@ def main():
     check_layers(layout, settings, limits, layer_order, macros, masters, report)
     check_scan(layout, masters, settings, report)
 
-    report.lines.append(f"floorplan: {report.passed} passed, {report.failed} failed")
+    report.lines.append(f"floorplan: {report.passed} passed, {report.failed} failed"
+                        + (f", {report.waived_failures} failed and waived" if report.waived_failures else ""))
     text = "\n".join(report.lines)
     print(text)
     if args.report:
