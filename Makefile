@@ -45,7 +45,8 @@ help:
 # continuous integration: the bench in sign-off, the flow through placement,
 # equivalence of the placed netlist, the early sign-off checks and the floorplan check
 CI_STEPS := test-model signoff-bench signoff-bench-revb synth check-table-inputs check-table-inputs-bad place equivalence-placed early \
-  check-floorplan check-floorplan-bad pin-map-bad clock-tree-bad four-state-placed four-state-placed-bad
+  check-floorplan check-floorplan-bad pin-map-bad clock-tree-bad four-state-placed four-state-placed-bad \
+  check-doc-figures check-doc-figures-bad
 
 # sign-off: the whole flow from a clean build to GDS, the whole sign-off run, and the checks of the
 # project's own on the routed design

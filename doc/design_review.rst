@@ -9,8 +9,8 @@ S6 from the second and B1 to B9 from the review of revision B. The revision
 B bench cases named below are in the octets run of revision B's bench, which
 passes in sign-off's bench check of revision B, and the octet model is the
 engine model's extension in revision B's copy (Protocol models chapter).
-Cases cover B1 to B7. B8 and B9 concern figures of the documents, and no run
-measures them yet.
+Cases cover B1 to B7. B8 and B9 concern figures of the documents, which
+``make check-doc-figures`` holds to one source in CI.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,9 @@ measures them yet.
      - low
      - The bound is stated once in the Engine section, 75 MHz / 4 x
        (1 - 1/17 - 1/64), about 17.3 Mframe/s, and revision B refers to it.
-     - not yet covered
+     - ``make check-doc-figures``: the derivation stands once, in the
+       Engine section, no other bound figure stands, and revision B refers
+       to the Engine section
    * - B9
      - The outline was given twice, in the Floorplan section and rounded in
        the revision B Area section.
@@ -231,4 +233,6 @@ measures them yet.
        a synthesis estimate of the octet check (47,400 um2 with scan, 132
        clock gates rather than 64) revision B comes to about 47.7% against
        the 48% bar.
-     - not yet covered
+     - ``make check-doc-figures``: the Floorplan section's core is the
+       flow's core, and the Area section's core, SRAM and free areas follow
+       from it and the SRAM LEFs

@@ -19,3 +19,31 @@ check-table-inputs-bad:
 	  && grep -qxF '$(TABLE_INPUTS_BAD_LINE)' $(CHECKS_DIR)/table_inputs_bad.txt \
 	  || { echo "bad table inputs not rejected (exit $$status)"; exit 1; }
 	@echo "table input check: bad netlist rejected"
+
+# figures that the specification gives in more than one place: the frame-rate bound (design review
+# B8) and the core and areas of revision B's Area section (B9); nine 2 KB SRAMs and one 1 KB SRAM
+DOC_FIGURES = $(CHECKS_PYTHON) scripts/check_doc_figures.py --settings flow/settings.mk \
+  --macro-lef $(PLATFORM_LIBS)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef 9 \
+  --macro-lef $(PLATFORM_LIBS)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef 1
+
+.PHONY: check-doc-figures check-doc-figures-bad
+
+check-doc-figures:
+	$(DOC_FIGURES) --spec doc/specification.rst
+
+# Two bad copies of the specification: revision B with a frame-rate figure of its own, as before
+# B8, and an Area section whose core misses the settings by one row; each must fail on its line.
+check-doc-figures-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@sed -e 's/^- The frame rate bound of the Engine section holds,/- The frame rate of 17.6 Mframe\/s holds,/' \
+	  doc/specification.rst > $(CHECKS_DIR)/spec_bound_bad.rst
+	@sed -e 's/fixes, 4,056,050 um2,/fixes, 4,060,374 um2,/' doc/specification.rst > $(CHECKS_DIR)/spec_area_bad.rst
+	@for case in bound:frame-rate.figures area:revision.B.area; do \
+	  name=$${case%%:*}; line=$${case#*:}; status=0; \
+	  $(DOC_FIGURES) --spec $(CHECKS_DIR)/spec_$${name}_bad.rst > $(CHECKS_DIR)/doc_figures_$$name.txt || status=$$?; \
+	  cat $(CHECKS_DIR)/doc_figures_$$name.txt; \
+	  test $$status -eq 1 && grep -q "^FAIL $$line:" $(CHECKS_DIR)/doc_figures_$$name.txt \
+	    && test "$$(grep -c '^FAIL' $(CHECKS_DIR)/doc_figures_$$name.txt)" -eq 1 \
+	    || { echo "bad specification ($$name) not rejected (exit $$status)"; exit 1; }; \
+	done
+	@echo "document figure check: both bad copies rejected"
