@@ -319,7 +319,10 @@ foreach name [lsort -unique $loose_nets] {
   }
 }
 set buffer_master [$db findMaster $::env(TREE_BUFFER)]
-build_tree $block $scan_enable scan_en $buffer_master $::env(TREE_FANOUT)
+# The trees are built TREE_LOAD_RESERVE loads short of TREE_FANOUT, because antenna repair later
+# adds diodes to their nets (a scan-enable net of 23 flops took 2 in runs/r11).
+set tree_fanout [expr {$::env(TREE_FANOUT) - $::env(TREE_LOAD_RESERVE)}]
+build_tree $block $scan_enable scan_en $buffer_master $tree_fanout
 
 # Resets: each flop's reset or set pin is traced back through the buffers that synthesis put in to
 # the net of its synchronizer, those buffers go, and the net gets one tree.
@@ -345,7 +348,7 @@ foreach inst [$block getInsts] {
 }
 set index 0
 dict for {name loads} $reset_roots {
-  if {[llength $loads] <= $::env(TREE_FANOUT)} {
+  if {[llength $loads] <= $tree_fanout} {
     continue
   }
   set root [$block findNet $name]
@@ -364,7 +367,7 @@ dict for {name loads} $reset_roots {
     }
   }
   puts "reset net $name: [llength $loads] pins"
-  build_tree $block $root reset_$index $buffer_master $::env(TREE_FANOUT)
+  build_tree $block $root reset_$index $buffer_master $tree_fanout
   incr index
 }
 

@@ -68,6 +68,8 @@ SCAN_BALANCE_PCT = 1
 SCAN_SYNC_FIRST_STAGE = (^|[.])stage1([^a-z0-9_]|$$)
 TREE_BUFFER = sky130_fd_sc_hd__buf_4
 TREE_FANOUT = 24
+# loads a tree buffer keeps free for the diodes of antenna repair
+TREE_LOAD_RESERVE = 2
 
 # placement
 PLACE_DENSITY = 0.50
