@@ -177,16 +177,27 @@ synchronizers near the south edge.
 The ``clk_core`` tree follows the floorplan. A root buffer beside the pin
 drives one wire up the column gap to a hub halfway between the south channel
 and C0. At the hub, one feed buffer for each of the six channels (the south
-channel, C4 to C0) drives a single wire up or down the gap to that channel,
-where a west and an east rib buffer carry the clock along the channel. The
-channels lie nearly evenly about the hub, so the northern and southern feeds
-match in pairs. Every register and SRAM clock pin joins the rib of its
-nearest channel and side, and the tree builder adds the leaf clusters below
-each rib. Clock gates take their clock from a feed of their own for each
-channel, a stage above the ribs, because a gate and the tree behind it add
-about a stage. A last pass adds a delay buffer ahead of each leaf net whose
-registers are clocked more than 0.3 ns ahead of the latest register of the
-tree as built. ``clk_reg`` has a small tree of its own from its pin.
+channel, C4 to C0) and each side of the gap drives a wire up or down the gap
+to that channel and along it. The channels lie nearly evenly about the hub,
+so the northern and southern feeds match in pairs. Along the channel the
+feed drives segment buffers and the channel's clock gates on its side. Each
+segment buffer drives up to twelve leaf buffers, and each leaf buffer a
+cluster of at most 30 register or SRAM clock pins within an 80 um strip.
+Each clock gate drives a buffer beside it, which drives leaf buffers over
+the gate's registers in the same way. Every sink is thus four stages from
+the pin (root, feed, segment, leaf), or five behind a gate (root, feed, gate,
+drive, leaf). A last pass adds delay buffers, a round at a time for up to
+eight rounds, ahead of each leaf net whose registers or SRAM pins are clocked
+more than 0.2 ns ahead of the latest of the tree as built. ``clk_reg`` has
+a tree of its own from its pin, built by the layout tool, with the same leaf
+buffers behind its gates.
+
+An earlier tree let the tool build three levels below a buffer at each end
+of a channel. Those levels spread their latency over about a nanosecond, the
+branches behind the gates, fed from the hub without a buffer near the gate,
+came last, and the balance pass delayed the other registers to them:
+4.162 ns of insertion delay at ss in runs/r11. The present tree and its
+figures are in run record r12.
 
 Insertion delay is the late arrival from the clock pin at each register and
 SRAM clock pin, derates included. Skew is the spread of those arrivals over
@@ -217,8 +228,10 @@ inactive. Eight chains are stitched by placement: chains 0 to 6 hold the
 ``clk_core`` flops, balanced within 1%, and chain 7 the ``clk_reg`` flops. No
 chain ends on a synchronizer's first stage, and every chain ends on a flop
 with a reset, so that ``scan_out`` is known after reset in functional mode.
-``scan_en`` and each reset reach their pins through a buffer tree of 24 loads
-a buffer.
+``scan_en`` and each reset reach their pins through a buffer tree of at most
+24 loads a buffer. The trees are built with 22 loads a buffer, because
+antenna repair adds diodes to their nets later (one net of 23 flops took two
+in runs/r11).
 
 Floorplan
 ---------

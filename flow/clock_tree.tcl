@@ -6,6 +6,8 @@ proc microns {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# A net never takes the name of a cell: the timer's SPEF reader then reads the net's nodes as pins of
+# the cell and drops the net's parasitics.
 proc add_buffer {block master name x y input output} {
   set inst [odb::dbInst_create $block $master $name]
   set dbu [$block getDbUnitsPerMicron]
@@ -73,12 +75,44 @@ foreach iterm [$clock_net getITerms] {
 
 # trunk
 # The root buffer at the pin drives a hub of feed buffers in the gap halfway between the lowest and
-# highest level. Each feed buffer drives a single wire up or down the gap to its level, where a west
-# and an east rib buffer take the clock along the channel, and the tree builder adds the leaf
-# clusters below each rib. Levels lie nearly evenly about the hub, so the halves match. The gates of
-# a level have a feed of their own from the hub, a stage above the ribs, because the gate and its
-# own tree add about a stage.
+# highest level, one for each level and side. Each feed drives a wire up or down the gap to its
+# level and along the channel to segment buffers and to the level's clock gates on that side. A
+# segment buffer drives leaf buffers, and a leaf buffer a cluster of registers and SRAM clock pins;
+# a gate drives a buffer beside it, which drives the gate's leaf buffers. Every sink is then four
+# stages from the pin, or five behind a gate, with no tree builder between (which, given the whole
+# channel, built three levels below each rib and spread their latency over a nanosecond). Levels
+# lie nearly evenly about the hub, so the halves match.
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+
+# Sinks in clusters of at most CLOCK_CLUSTER_SIZE within strips CLOCK_CLUSTER_DIAMETER wide, as
+# {iterms x y} with the cluster's middle.
+proc leaf_clusters {iterms} {
+  set size $::env(CLOCK_CLUSTER_SIZE)
+  set width $::env(CLOCK_CLUSTER_DIAMETER)
+  set strips [dict create]
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend strips [expr {int([microns $x] / $width)}] [list $iterm [microns $x] [microns $y]]
+  }
+  set clusters {}
+  dict for {strip members} $strips {
+    set members [lsort -real -index 2 $members]
+    set count [expr {([llength $members] + $size - 1) / $size}]
+    for {set index 0} {$index < $count} {incr index} {
+      set part [lrange $members [expr {$index * [llength $members] / $count}] \
+        [expr {($index + 1) * [llength $members] / $count - 1}]]
+      set cx 0.0
+      set cy 0.0
+      foreach member $part {
+        set cx [expr {$cx + [lindex $member 1] / [llength $part]}]
+        set cy [expr {$cy + [lindex $member 2] / [llength $part]}]
+      }
+      lappend clusters [list [lmap member $part {lindex $member 0}] $cx $cy]
+    }
+  }
+  return $clusters
+}
 set root_pin [lindex [$clock_net getBTerms] 0]
 lassign [$root_pin getFirstPinLocation] found pin_x pin_y
 set hub_y [expr {([lindex $levels 0] + [lindex $levels end]) / 2.0}]
@@ -93,33 +127,62 @@ for {set level 0} {$level < [llength $levels]} {incr level} {
   set level_y [lindex $levels $level]
   set direction [expr {$level_y < $hub_y ? -1 : 1}]
   set feed_y [expr {$hub_y + 10 * $direction * ($level + 1)}]
-  set level_net [odb::dbNet_create $block clock_level_$level]
-  lappend trunk_insts [add_buffer $block $trunk_master clock_feed_$level $gap_x $feed_y $feed_net $level_net]
-
+  set gates {}
   if {[dict exists $level_gates $level]} {
-    set gate_net [odb::dbNet_create $block clock_gates_$level]
-    lappend trunk_insts [add_buffer $block $trunk_master clock_gate_feed_$level $gap_x \
-      [expr {$feed_y + 5 * $direction}] $feed_net $gate_net]
-    foreach iterm [dict get $level_gates $level] {
-      $iterm disconnect
-      $iterm connect $gate_net
-    }
-    puts [format "level %d: %d clock gates" $level [llength [dict get $level_gates $level]]]
+    set gates [dict get $level_gates $level]
   }
-
   foreach side {west east} {
-    if {![dict exists $sinks [list $level $side]]} {
+    set side_gates {}
+    foreach iterm $gates {
+      lassign [$iterm getAvgXY] found x y
+      if {($side eq "west") == ([microns $x] < $gap_x)} {
+        lappend side_gates $iterm
+      }
+    }
+    set side_sinks {}
+    if {[dict exists $sinks [list $level $side]]} {
+      set side_sinks [dict get $sinks [list $level $side]]
+    }
+    if {![llength $side_sinks] && ![llength $side_gates]} {
       continue
     }
-    set rib_net [odb::dbNet_create $block clock_channel_${level}_$side]
-    set rib_x [expr {$side eq "west" ? $gap_x - 10 : $gap_x + 10}]
-    lappend trunk_insts [add_buffer $block $trunk_master clock_rib_${level}_$side $rib_x $level_y $level_net $rib_net]
-    foreach iterm [dict get $sinks [list $level $side]] {
+    # one feed for each level and side, which takes the clock from the hub to the level and along
+    # the channel to its segment buffers and clock gates
+    set level_net [odb::dbNet_create $block clock_level_${level}_$side]
+    set feed_x [expr {$side eq "west" ? $gap_x - 5 : $gap_x + 5}]
+    lappend trunk_insts [add_buffer $block $trunk_master clock_feed_${level}_$side $feed_x $feed_y $feed_net $level_net]
+    foreach iterm $side_gates {
       $iterm disconnect
-      $iterm connect $rib_net
+      $iterm connect $level_net
     }
-    lappend tree_nets [$rib_net getName]
-    puts [format "level %d %s: %5d sinks" $level $side [llength [dict get $sinks [list $level $side]]]]
+    puts [format "level %d %s: %5d sinks, %d clock gates" $level $side [llength $side_sinks] [llength $side_gates]]
+
+    # segment buffers along the channel, each driving up to CLOCK_SEGMENT_LEAVES leaf buffers
+    set leaves [lsort -real -index 1 [leaf_clusters $side_sinks]]
+    set segment_count [expr {([llength $leaves] + $::env(CLOCK_SEGMENT_LEAVES) - 1) / $::env(CLOCK_SEGMENT_LEAVES)}]
+    for {set segment 0} {$segment < $segment_count} {incr segment} {
+      set members [lrange $leaves [expr {$segment * [llength $leaves] / $segment_count}] \
+        [expr {($segment + 1) * [llength $leaves] / $segment_count - 1}]]
+      set sx 0.0
+      foreach leaf $members {
+        set sx [expr {$sx + [lindex $leaf 1] / [llength $members]}]
+      }
+      set segment_net [odb::dbNet_create $block clock_span_${level}_${side}_$segment]
+      lappend trunk_insts [add_buffer $block $trunk_master clock_segment_${level}_${side}_$segment $sx $level_y \
+        $level_net $segment_net]
+      set index 0
+      foreach leaf $members {
+        lassign $leaf iterms lx ly
+        set leaf_net [odb::dbNet_create $block clock_cluster_${level}_${side}_${segment}_$index]
+        lappend trunk_insts [add_buffer $block $leaf_master clock_leaf_${level}_${side}_${segment}_$index $lx $ly \
+          $segment_net $leaf_net]
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+        incr index
+      }
+    }
   }
 }
 global_connect
@@ -131,28 +194,55 @@ foreach inst $trunk_insts {
 }
 
 # leaf trees
-# The tree builder takes the ribs, each gated clock and clk_reg from its pin.
+# Each clock gate drives, through a buffer beside it, leaf buffers over clusters of its registers,
+# as the segments do, and the tree builder takes clk_reg from its pin.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend tree_nets [$gated getName]
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
+  set index 0
+  set leaves [leaf_clusters $loads]
+  # the gate alone drove its leaves with a slew of 0.67 ns at ss
+  lassign [$inst getLocation] gx gy
+  set drive_net [odb::dbNet_create $block clock_gated_[$gated getName]]
+  lappend trunk_insts [add_buffer $block $trunk_master clock_drive_[$gated getName] [microns $gx] [microns $gy] \
+    $gated $drive_net]
+  foreach leaf $leaves {
+    lassign $leaf iterms lx ly
+    set leaf_net [odb::dbNet_create $block clock_cluster_[$gated getName]_$index]
+    lappend trunk_insts [add_buffer $block $leaf_master clock_leaf_[$gated getName]_$index $lx $ly $drive_net $leaf_net]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    incr index
+  }
+  puts [format "gate %s: %d loads, %d leaves" [$inst getName] [llength $loads] [llength $leaves]]
 }
+detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat $tree_nets $::env(CLOCK_TREE_SMALL)] \
+clock_tree_synthesis -clk_nets $::env(CLOCK_TREE_SMALL) \
   -buf_list $::env(CLOCK_TREE_BUFFERS) -max_slew $::env(CLOCK_TREE_MAX_SLEW) \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
 # Balance
-# The ribs and the gated clocks are built as separate trees, so a leaf net whose registers or SRAMs
-# are clocked more than CLOCK_BALANCE_MARGIN ahead of the latest register of its clock, as built, gets a
-# delay buffer ahead of those registers, a round at a time, and a clock gate on the same net keeps
-# its place. The aim stays that of the tree as built, so that
-# the rounds never chase their own delay.
+# Branches behind a gate take a stage more, and the channels lie at different distances from the
+# hub, so a leaf net whose registers or SRAMs are clocked more than CLOCK_BALANCE_MARGIN ahead of the
+# latest register of its clock, as built, gets a delay buffer ahead of those registers, a round at a
+# time, and a clock gate on the same net keeps its place. The aim stays that of the tree as built, so
+# that the rounds never chase their own delay.
 proc leaf_nets {clock} {
   set nets [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
