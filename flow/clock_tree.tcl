@@ -270,7 +270,8 @@ proc balance_point {net loads} {
   if {[llength $driver] == 1 && $others == 0} {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
-    if {$master in $::env(CLOCK_TREE_BUFFERS) && ![string match clock_* [get_full_name $cell]]} {
+    set name [get_full_name $cell]
+    if {$master in $::env(CLOCK_TREE_BUFFERS) && (![string match clock_* $name] || [string match clock_leaf_* $name])} {
       return [list [get_pins [get_full_name $cell]/A] $::env(CLOCK_BALANCE_CELL)]
     }
   }

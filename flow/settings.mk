@@ -89,14 +89,15 @@ CLOCK_TREE_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_
 CLOCK_TREE_MAX_SLEW = 0.2
 CLOCK_CLUSTER_SIZE = 30
 CLOCK_CLUSTER_DIAMETER = 80
-# leaf buffers drive the clusters of clk_core; a segment buffer drives up to 12 of them
-CLOCK_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_8
+# leaf buffers drive the clusters of clk_core; a segment buffer drives up to 12 of them. clkbuf_8
+# leaves of 30 pins gave 227 ps of clock pin slew at tt in runs/r12, against sign-off's 150 ps.
+CLOCK_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CLOCK_SEGMENT_LEAVES = 12
 # the SRAMs' clock pins join the registers' balance
 CLOCK_MACRO_PINS = *.u_macro/clk0 *.u_macro/clk1
 CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_2
-CLOCK_BALANCE_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
-# 0.3 left 0.702 ns of skew at ss on the routed layout of runs/r12
+CLOCK_BALANCE_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
+# 0.3 left 0.702 ns of skew at ss on the first routed layout of runs/r12
 CLOCK_BALANCE_MARGIN = 0.2
 CLOCK_BALANCE_ROUNDS = 8
 SETUP_MARGIN = 0.1
