@@ -292,13 +292,14 @@ view                         contents and what it rests on
 
 The SRAMs have a typical-corner timing view only (1.8 V, 25 C), which both
 models and every sign-off corner use with a derate of 10%. Every timing
-figure on a path through an SRAM is therefore an estimate. Run record r11
+figure on a path through an SRAM is therefore an estimate. Run record r12
 made every view of both revisions from their routed layouts, whose routes
 are left open with the router's violations, so the views describe a layout
 that does not pass DRC or LVS, and the design is not signed off. In that
-run the clk_core tree reached the registers after 3.52 to 4.16 ns at ss and
-1.48 to 1.81 ns at ff in revision A, and after 3.10 to 3.85 ns and 1.26 to
-1.55 ns in revision B.
+run the clk_core tree reached the registers and SRAM clock pins after 3.04
+to 3.81 ns at ss and 1.23 to 1.52 ns at ff in revision A, and after 3.10 to
+3.97 ns and 1.28 to 1.63 ns in revision B; clk_reg after 2.53 to 2.97 ns
+at ss (A) and 2.52 to 3.11 ns (B).
 
 Revision B
 ----------
@@ -323,5 +324,6 @@ changes the following:
 
 The latencies and the frame rate are those of revision A. Everything inside
 the outline is laid out again for revision B, so its insertion delay, port
-timing and views are its own (run record r11). Its cell area is 627,853 um2,
-48.1% of the free core against the 48% bar.
+timing and views are its own (run record r12). Its cell area is 623,751 um2,
+47.8% of the free core against the 48% bar (627,853 um2, 48.1%, in run
+record r11).

@@ -40,10 +40,8 @@ static IR drop                          0.19% (3.38 mV)    0.18% (3.33 mV)
 power, testbench workload               153.1 mW           152.6 mW
 ======================================= ================== ==================
 
-The routed layout of revision A (``make routed-picture``):
-
-.. image:: psfp_routed.png
-   :width: 300
+The routed picture of revision A in runs/ now shows the layout of r12, whose
+floorplan and placement are those of this run.
 
 Sign-off
 --------
