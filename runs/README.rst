@@ -36,10 +36,13 @@ r10 middle table row, m8    global route         -3.25 (c) not read   not read 7
                                                                                                       run
 r11 release, revision A     GDS, sign-off (h)    -1.780    -23.9      -0.018   7,959 tracks (i)       4,280 568,012 um2
 r11 release, revision B     GDS, sign-off (h)    -0.644    -11.5      +0.031   17,225 tracks (i)      13635 627,853 um2
-r12 script clock tree,      GDS, sign-off (j)    -1.394    not read   +0.049   9,253 tracks (k)       3,192 568,423 um2
-layout b, revision A
+r12 script clock tree,      GDS (l)              not read  not read   not read not read               not   not read
+layout a, revision A                                                                                    run
+r12 layout b, revision A    GDS, sign-off (j)    -1.394    not read   +0.049   9,253 tracks (k)       3,192 568,423 um2
 r12 layout c, revision A    GDS, sign-off (j)    -1.404    not read   +0.050   9,166 tracks (k)       3,120 567,936 um2
 r12 layout c, revision B    GDS, sign-off (j)    -2.057    not read   +0.035   18,118 tracks (k)      10228 623,751 um2
+r12 layout d, revision A    GDS (l)              not read  not read   not read not read               not   571,001 um2
+                                                                                                      run
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -56,4 +59,6 @@ violations by sign-off's count; the route is left open. From r05 on, slacks and 
 the worst corner for hold. (j) whole sign-off runs with ``--record``;
 TNS was not read from them. (k) detailed routing of layout c ended with 20,044 (A) and
 25,974 (B) violations by sign-off's count, and that of layout b with 20,335 (A, sign-off's count);
-the route is left open.
+the route is left open. (l) no sign-off run: layout a's clock-tree check stopped on
+1,935 clock pins without parasitics, and layout d was judged by the clock-tree and layout checks
+alone (revision B at 48.3% utilization), as runs/r12 records.

@@ -178,5 +178,7 @@ Not run
 -------
 
 ``make signoff`` was not run whole from a clean checkout: its steps were run
-one by one on the databases above. The routed picture in runs/ is of layout
+one by one on the databases above. Layouts a and d had no sign-off run, and
+layout b's sign-off run of revision B was stopped once revision A's had read
+the clock pin slew; layout b's revision B figures are the own checks'. The routed picture in runs/ is of layout
 c, revision A.
