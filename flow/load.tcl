@@ -44,8 +44,9 @@ if {$timing_driven} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-# conb_1 beside some cells breaks npc.2, so every legalization keeps it a site apart
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::env(CONB_PADDING) -right $::env(CONB_PADDING)
+# The nitride cut of conb_1 and of and2_0 leaves a notch under 0.27 um beside some cells (o21ai_0 in
+# runs/r12), which breaks npc.2, so every legalization keeps these a site apart.
+set_placement_padding -masters $::env(NPC_PADDED_CELLS) -left $::env(NPC_PADDING) -right $::env(NPC_PADDING)
 
 # port buffer SRAMs by master and instance path, keyed by port
 proc port_buffers {block} {

@@ -74,7 +74,8 @@ TREE_LOAD_RESERVE = 2
 # placement
 PLACE_DENSITY = 0.50
 PORT_BUFFER = sky130_fd_sc_hd__buf_4
-CONB_PADDING = 1
+NPC_PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
+NPC_PADDING = 1
 
 # global route
 GRT_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
