@@ -1,5 +1,9 @@
 source flow/load.tcl
 
+# Estimates from the extraction rules, since the wire values alone put the routed tree 0.16 ns later
+# than its aim and the branches that the balance pass delayed up to 0.4 ns later (runs/r12).
+set_extraction_rules_file $::env(EXTRACTION_RULES_MAX)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} {
@@ -122,11 +126,18 @@ set root_buffer [add_buffer $block $trunk_master clock_trunk_root [microns $pin_
   $clock_net $feed_net]
 
 set trunk_insts [list $root_buffer]
+
+# The levels within CLOCK_DIRECT_REACH of the pin take their feed from the root, at the level, rather
+# than from the hub and back.
+set pin_y_um [microns $pin_y]
 set tree_nets {}
 for {set level 0} {$level < [llength $levels]} {incr level} {
   set level_y [lindex $levels $level]
   set direction [expr {$level_y < $hub_y ? -1 : 1}]
   set feed_y [expr {$hub_y + 10 * $direction * ($level + 1)}]
+  if {abs($level_y - $pin_y_um) < $::env(CLOCK_DIRECT_REACH)} {
+    set feed_y $level_y
+  }
   set gates {}
   if {[dict exists $level_gates $level]} {
     set gates [dict get $level_gates $level]
@@ -212,11 +223,16 @@ foreach inst [$block getInsts] {
   }
   set index 0
   set leaves [leaf_clusters $loads]
-  # the gate alone drove its leaves with a slew of 0.67 ns at ss
-  lassign [$inst getLocation] gx gy
-  set drive_net [odb::dbNet_create $block clock_gated_[$gated getName]]
-  lappend trunk_insts [add_buffer $block $trunk_master clock_drive_[$gated getName] [microns $gx] [microns $gy] \
-    $gated $drive_net]
+
+  # the gate alone drove its leaves with a slew of 0.67 ns at ss, but a single leaf is no heavier than
+  # a register cluster
+  set drive_net $gated
+  if {[llength $leaves] > 1} {
+    lassign [$inst getLocation] gx gy
+    set drive_net [odb::dbNet_create $block clock_gated_[$gated getName]]
+    lappend trunk_insts [add_buffer $block $trunk_master clock_drive_[$gated getName] [microns $gx] [microns $gy] \
+      $gated $drive_net]
+  }
   foreach leaf $leaves {
     lassign $leaf iterms lx ly
     set leaf_net [odb::dbNet_create $block clock_cluster_[$gated getName]_$index]
@@ -236,6 +252,63 @@ clock_tree_synthesis -clk_nets $::env(CLOCK_TREE_SMALL) \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# Trunk delay
+# Channels that the tree reaches early are delayed as a whole at their feed, a stage at a time, which
+# needs far fewer delay buffers at the leaves than strings ahead of every leaf, whose delay the
+# estimate understates.
+proc sinks_below {pin} {
+  set found {}
+  set stack [list $pin]
+  while {[llength $stack]} {
+    set driver [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[get_property $cell ref_name] in [list {*}$::env(CLOCK_TREE_BUFFERS) $::env(CLOCK_BALANCE_CELL) \
+          $::env(CLOCK_BALANCE_LEAF_CELL) $::env(CLOCK_DELAY_CELL) $::env(CLOCK_GATE_CELL)]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend stack $output
+        }
+      } else {
+        lappend found $load
+      }
+    }
+  }
+  return $found
+}
+
+proc latest_at {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+estimate_parasitics -placement
+set feed_sinks [dict create]
+set aim 0.0
+foreach feed [get_cells clock_feed_*] {
+  set name [get_full_name $feed]
+  dict set feed_sinks $name [sinks_below [get_pins $name/X]]
+  set aim [tcl::mathfunc::max $aim [latest_at [dict get $feed_sinks $name]]]
+}
+puts [format "trunk delay aim %.3f ns" $aim]
+for {set round 1} {$round <= $::env(CLOCK_DELAY_ROUNDS)} {incr round} {
+  set round_count 0
+  dict for {name pins} $feed_sinks {
+    if {$aim - [latest_at $pins] > $::env(CLOCK_DELAY_MARGIN)} {
+      insert_buffer -load_pins [get_pins $name/A] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+        -buffer_name clock_delay -net_name clock_delayed
+      incr round_count
+    }
+  }
+  puts "trunk delay round $round: $round_count buffers"
+  if {$round_count == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {name pins} $feed_sinks {
+  puts [format "feed %s latest %.3f ns" $name [latest_at $pins]]
+}
 
 # Balance
 # Branches behind a gate take a stage more, and the channels lie at different distances from the
@@ -293,26 +366,66 @@ foreach clock [all_clocks] {
   puts [format "balance %s to %.3f ns" [get_name $clock] $latest]
 }
 
+# A delay buffer that takes its loads past the aim is taken out again and not tried there again.
+proc remove_delay {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 set inserted 0
+set refused [dict create]
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
-  set round_count 0
+  set added {}
   foreach clock [all_clocks] {
     set aim [dict get $aims [get_name $clock]]
+    set delayed {}
     dict for {key loads} [leaf_nets $clock] {
       set net [lindex $key 0]
-      if {$aim - [latest_of $loads] > $::env(CLOCK_BALANCE_MARGIN)} {
-        lassign [balance_point $net $loads] pins cell
-        insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clock_balance -net_name clock_balanced
-        incr round_count
+      if {$net in $delayed || $aim - [latest_of $loads] <= $::env(CLOCK_BALANCE_MARGIN)} {
+        continue
+      }
+      lassign [balance_point $net $loads] pins cell
+      set tag [lsort [lmap pin $pins {get_full_name $pin}]]
+      if {[dict exists $refused $tag]} {
+        continue
+      }
+      set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clock_balance -net_name clock_balanced]
+      lappend added [list [get_full_name $buffer] $tag $aim]
+
+      # a buffer ahead of the leaf delays the leaf's SRAMs as well
+      if {[llength $pins] == 1 && [get_name $pins] eq "A"} {
+        lappend delayed $net
       }
     }
   }
-  puts "balance round $round: $round_count delay buffers"
-  incr inserted $round_count
-  if {$round_count == 0} {
+  estimate_parasitics -placement
+  set removed 0
+  foreach item $added {
+    lassign $item name tag aim
+    if {[latest_at [sinks_below [get_pins $name/X]]] > $aim + $::env(CLOCK_BALANCE_OVERSHOOT)} {
+      remove_delay $name
+      dict set refused $tag 1
+      incr removed
+    }
+  }
+  puts "balance round $round: [llength $added] delay buffers, $removed taken out"
+  incr inserted [expr {[llength $added] - $removed}]
+  if {[llength $added] == $removed} {
     break
   }
-  estimate_parasitics -placement
+  if {$removed} {
+    estimate_parasitics -placement
+  }
 }
 puts "balance: $inserted delay buffers"
 detailed_placement

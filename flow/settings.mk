@@ -88,12 +88,19 @@ CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 CLOCK_TREE_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # sign-off holds clock pins to 150 ps at the typical corner; 250 ps at the slow one gave 158 ps there
 CLOCK_TREE_MAX_SLEW = 0.2
-CLOCK_CLUSTER_SIZE = 30
+# clusters of 30 pins gave revision B 172 ps of clock pin slew at tt in runs/r12
+CLOCK_CLUSTER_SIZE = 24
 CLOCK_CLUSTER_DIAMETER = 80
 # leaf buffers drive the clusters of clk_core; a segment buffer drives up to 12 of them. clkbuf_8
 # leaves of 30 pins gave 227 ps of clock pin slew at tt in runs/r12, against sign-off's 150 ps.
 CLOCK_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CLOCK_SEGMENT_LEAVES = 12
+# feeds within this distance of the pin are fed from the root rather than from the hub
+CLOCK_DIRECT_REACH = 600
+# trunk delay buffers ahead of the feeds that the tree reaches early
+CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_8
+CLOCK_DELAY_MARGIN = 0.25
+CLOCK_DELAY_ROUNDS = 8
 # the SRAMs' clock pins join the registers' balance
 CLOCK_MACRO_PINS = *.u_macro/clk0 *.u_macro/clk1
 CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_2
@@ -101,6 +108,8 @@ CLOCK_BALANCE_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
 # 0.3 left 0.702 ns of skew at ss on the first routed layout of runs/r12
 CLOCK_BALANCE_MARGIN = 0.2
 CLOCK_BALANCE_ROUNDS = 8
+# a delay buffer that takes its loads further past the aim is taken out again
+CLOCK_BALANCE_OVERSHOOT = 0.05
 SETUP_MARGIN = 0.1
 # design rules are repaired with room for the router's detours
 SLEW_MARGIN = 20
