@@ -71,7 +71,7 @@ $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(FLOW_DIR)/$(1).sum
 endef
 
 $(eval $(call flow_stage,1_floorplan,$(FLOW_NETLIST),floorplan))
-$(eval $(call flow_stage,2_pins,$(FLOW_DIR)/1_floorplan.odb $(FLOW_PINS_DEF),pins))
+$(eval $(call flow_stage,2_pins,$(FLOW_DIR)/1_floorplan.odb $(FLOW_PINS_DEF) $(PIN_MAP),pins))
 $(eval $(call flow_stage,3_pdn,$(FLOW_DIR)/2_pins.odb,pdn))
 $(eval $(call flow_stage,4_scan_swap,$(FLOW_DIR)/3_pdn.odb,scan_swap))
 $(eval $(call flow_stage,5_global_place,$(FLOW_DIR)/4_scan_swap.odb,global_place))

@@ -59,6 +59,32 @@ if {[info exists ::env(FLOW_PINS_DEF)] && $::env(FLOW_PINS_DEF) ne ""} {
   exit
 }
 
+# Revision A's pins stand where the pin map puts them. The pin placer gave the south pins other
+# places in each build (runs/r13), so the map fixes them for good.
+if {[info exists ::env(PIN_MAP)] && $::env(PIN_MAP) ne ""} {
+  set placed {}
+  set channel [open $::env(PIN_MAP)]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(west|east|south|north)\s+\d+\s+(\S+)\s+(?:in|out|inout)\s+(\S+)\s+([0-9.]+)\s*$} $line \
+          -> edge name layer position]} {
+      continue
+    }
+    set location [dict get [dict create west [list 0 $position] east [list $die_width $position] \
+      south [list $position 0] north [list $position $die_height]] $edge]
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    lappend placed $name
+  }
+  close $channel
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+      error "pin [$bterm getName] has no place in $::env(PIN_MAP)"
+    }
+  }
+  puts "placed [llength $placed] pins from $::env(PIN_MAP)"
+  save_stage
+  exit
+}
+
 # bus widths, to split each mac_ bus into eight ports
 set widths [dict create]
 foreach bterm [$block getBTerms] {
