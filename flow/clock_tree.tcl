@@ -53,6 +53,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each gate stands amid its registers, since the placer left some of them 350 um away (runs/r13),
+# with that wire on the gate's output.
+foreach inst [$block getInsts] {
+  set gated [expr {[$inst getMaster] eq $gate_master ? [[$inst findITerm GCLK] getNet] : "NULL"}]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count} {
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  }
+}
+
 # sinks of clk_core by the nearest level and side of the gap
 set clock_net [$block findNet $::env(CLOCK_TREE_ROOT)]
 set sinks [dict create]
@@ -196,6 +219,52 @@ for {set level 0} {$level < [llength $levels]} {incr level} {
     }
   }
 }
+# clk_reg
+# A root buffer at the pin drives a hub buffer amid the registers, which drives the clock gates and
+# leaf buffers over clusters of the registers. The tree builder had put its first two buffers at the
+# west edge, 700 um from both the pin and the registers (runs/r13).
+set small_net [$block findNet $::env(CLOCK_TREE_SMALL)]
+set small_sinks {}
+set small_gates {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$small_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set sum_x [expr {$sum_x + [microns $x]}]
+  set sum_y [expr {$sum_y + [microns $y]}]
+  if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    lappend small_gates $iterm
+  } else {
+    lappend small_sinks $iterm
+  }
+}
+set count [expr {[llength $small_sinks] + [llength $small_gates]}]
+lassign [[lindex [$small_net getBTerms] 0] getFirstPinLocation] found small_x small_y
+set small_feed [odb::dbNet_create $block clock_small_feed]
+set small_span [odb::dbNet_create $block clock_small_span]
+lappend trunk_insts [add_buffer $block $trunk_master clock_small_root [microns $small_x] [expr {[microns $small_y] + 20}] \
+  $small_net $small_feed]
+lappend trunk_insts [add_buffer $block $trunk_master clock_small_hub [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+  $small_feed $small_span]
+foreach iterm $small_gates {
+  $iterm disconnect
+  $iterm connect $small_span
+}
+set index 0
+foreach leaf [leaf_clusters $small_sinks] {
+  lassign $leaf iterms lx ly
+  set leaf_net [odb::dbNet_create $block clock_cluster_small_$index]
+  lappend trunk_insts [add_buffer $block $leaf_master clock_leaf_small_$index $lx $ly $small_span $leaf_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  incr index
+}
+puts [format "clk_reg: %d sinks in %d leaves, %d clock gates" [llength $small_sinks] $index [llength $small_gates]]
 global_connect
 
 # cells of the trunk are legalized where they stand
@@ -206,7 +275,7 @@ foreach inst $trunk_insts {
 
 # leaf trees
 # Each clock gate drives, through a buffer beside it, leaf buffers over clusters of its registers,
-# as the segments do, and the tree builder takes clk_reg from its pin.
+# as the segments do.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
     continue
@@ -246,10 +315,6 @@ foreach inst [$block getInsts] {
   puts [format "gate %s: %d loads, %d leaves" [$inst getName] [llength $loads] [llength $leaves]]
 }
 detailed_placement
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $::env(CLOCK_TREE_SMALL) \
-  -buf_list $::env(CLOCK_TREE_BUFFERS) -max_slew $::env(CLOCK_TREE_MAX_SLEW) \
-  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
 set_propagated_clock [all_clocks]
 repair_clock_nets
 

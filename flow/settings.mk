@@ -88,8 +88,6 @@ CLOCK_TREE_SMALL = clk_reg
 CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 CLOCK_TREE_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-# sign-off holds clock pins to 150 ps at the typical corner; 250 ps at the slow one gave 158 ps there
-CLOCK_TREE_MAX_SLEW = 0.2
 # clusters of 30 pins gave revision B 172 ps of clock pin slew at tt in runs/r12
 CLOCK_CLUSTER_SIZE = 24
 CLOCK_CLUSTER_DIAMETER = 80
