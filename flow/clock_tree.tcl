@@ -267,6 +267,11 @@ foreach leaf [leaf_clusters $small_sinks] {
 puts [format "clk_reg: %d sinks in %d leaves, %d clock gates" [llength $small_sinks] $index [llength $small_gates]]
 global_connect
 
+# The long trunk wires keep to the upper layers, where the router put them anyway, so that the
+# estimates price them as routed: priced on all layers, the northern channels read up to 0.34 ns
+# later than routed (runs/r13).
+set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $::env(CLOCK_TRUNK_NETS)]
+
 # cells of the trunk are legalized where they stand
 detailed_placement
 foreach inst $trunk_insts {
@@ -318,10 +323,10 @@ detailed_placement
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
-# Trunk delay
-# Channels that the tree reaches early are delayed as a whole at their feed, a stage at a time, which
-# needs far fewer delay buffers at the leaves than strings ahead of every leaf, whose delay the
-# estimate understates.
+# Branch delay
+# Channels that the tree reaches early are delayed as a whole at their feed, and then each segment
+# buffer and clock gate along them, which needs far fewer delay buffers at the leaves than strings
+# ahead of every leaf, whose delay the routed layout reads later than the estimate.
 proc sinks_below {pin} {
   set found {}
   set stack [list $pin]
@@ -347,33 +352,47 @@ proc latest_at {pins} {
   tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
 }
 
-estimate_parasitics -placement
-set feed_sinks [dict create]
-set aim 0.0
-foreach feed [get_cells clock_feed_*] {
-  set name [get_full_name $feed]
-  dict set feed_sinks $name [sinks_below [get_pins $name/X]]
-  set aim [tcl::mathfunc::max $aim [latest_at [dict get $feed_sinks $name]]]
-}
-puts [format "trunk delay aim %.3f ns" $aim]
-for {set round 1} {$round <= $::env(CLOCK_DELAY_ROUNDS)} {incr round} {
-  set round_count 0
-  dict for {name pins} $feed_sinks {
-    if {$aim - [latest_at $pins] > $::env(CLOCK_DELAY_MARGIN)} {
-      insert_buffer -load_pins [get_pins $name/A] -buffer_cell $::env(CLOCK_DELAY_CELL) \
-        -buffer_name clock_delay -net_name clock_delayed
-      incr round_count
+# Branches are delayed at their input pin, a stage at a time, until the latest sink below each is
+# within CLOCK_DELAY_MARGIN of the aim.
+proc delay_branches {branches aim} {
+  for {set round 1} {$round <= $::env(CLOCK_DELAY_ROUNDS)} {incr round} {
+    set round_count 0
+    dict for {input sinks} $branches {
+      if {$aim - [latest_at $sinks] > $::env(CLOCK_DELAY_MARGIN)} {
+        insert_buffer -load_pins [get_pins $input] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+          -buffer_name clock_delay -net_name clock_delayed
+        incr round_count
+      }
     }
+    puts "delay round $round: $round_count buffers"
+    if {$round_count == 0} {
+      break
+    }
+    estimate_parasitics -placement
   }
-  puts "trunk delay round $round: $round_count buffers"
-  if {$round_count == 0} {
-    break
+}
+
+# channels first, then the segment buffers and clock gates along each channel
+estimate_parasitics -placement
+set feeds [dict create]
+foreach feed [get_cells clock_feed_*] {
+  dict set feeds [get_full_name $feed]/A [sinks_below [get_pins [get_full_name $feed]/X]]
+}
+set aim [tcl::mathfunc::max {*}[lmap sinks [dict values $feeds] {latest_at $sinks}]]
+puts [format "trunk delay aim %.3f ns" $aim]
+delay_branches $feeds $aim
+
+set branches [dict create]
+foreach segment [get_cells clock_segment_*] {
+  dict set branches [get_full_name $segment]/A [sinks_below [get_pins [get_full_name $segment]/X]]
+}
+foreach gate [get_cells -filter "ref_name == $::env(CLOCK_GATE_CELL)"] {
+  set name [get_full_name $gate]
+  if {[string match clock_level_* [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]]} {
+    dict set branches $name/CLK [sinks_below [get_pins $name/GCLK]]
   }
-  estimate_parasitics -placement
 }
-dict for {name pins} $feed_sinks {
-  puts [format "feed %s latest %.3f ns" $name [latest_at $pins]]
-}
+delay_branches $branches $aim
 
 # Balance
 # Branches behind a gate take a stage more, and the channels lie at different distances from the

@@ -95,6 +95,8 @@ CLOCK_CLUSTER_DIAMETER = 80
 # leaves of 30 pins gave 227 ps of clock pin slew at tt in runs/r12, against sign-off's 150 ps.
 CLOCK_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CLOCK_SEGMENT_LEAVES = 12
+CLOCK_TRUNK_NETS = clock_trunk_feed clock_level_* clock_small_feed
+CLOCK_TRUNK_LAYERS = met3-met4
 # feeds within this distance of the pin are fed from the root rather than from the hub
 CLOCK_DIRECT_REACH = 600
 # trunk delay buffers ahead of the feeds that the tree reaches early
