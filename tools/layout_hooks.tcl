@@ -1,0 +1,9 @@
+# layout tool steps that the flow calls by its own names
+
+proc flow_estimate_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+proc flow_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
