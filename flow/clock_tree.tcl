@@ -2,7 +2,7 @@ source flow/load.tcl
 
 # Estimates from the extraction rules, since the wire values alone put the routed tree 0.16 ns later
 # than its aim and the branches that the balance pass delayed up to 0.4 ns later (runs/r12).
-set_extraction_rules_file $::env(EXTRACTION_RULES_MAX)
+flow_estimate_rules $::env(EXTRACTION_RULES_MAX)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -270,7 +270,7 @@ global_connect
 # The long trunk wires keep to the upper layers, where the router put them anyway, so that the
 # estimates price them as routed: priced on all layers, the northern channels read up to 0.34 ns
 # later than routed (runs/r13).
-set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $::env(CLOCK_TRUNK_NETS)]
+flow_net_layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $::env(CLOCK_TRUNK_NETS)]
 
 # cells of the trunk are legalized where they stand
 detailed_placement

@@ -13,7 +13,7 @@ FLOW_MACRO_LIBS = $(foreach lib,$(MACRO_LIB_FILES),$(FLOW_DIR)/lib/$(notdir $(li
 FLOW_SC_LEF = $(FLOW_DIR)/lef/$(notdir $(SC_LEF))
 FLOW_MACRO_LEFS = $(foreach lef,$(MACRO_LEFS),$(FLOW_DIR)/lef/$(notdir $(lef)))
 
-FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) tools/place.mk $(FLOW_MACRO_LIBS) $(FLOW_SC_LEF) $(FLOW_MACRO_LEFS) \
+FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) tools/place.mk $(FLOW_TOOL_HOOKS) $(FLOW_MACRO_LIBS) $(FLOW_SC_LEF) $(FLOW_MACRO_LEFS) \
   $(wildcard $(FLOW_SDC))
 
 .PHONY: floorplan pins pdn scan-swap global-place scan-stitch place global-route cts route finish views \

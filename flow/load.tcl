@@ -11,6 +11,14 @@ foreach line [split [read $settings] "\n"] {
 }
 close $settings
 
+# Estimates from the extraction rules and layer ranges for single nets are steps that not every
+# layout tool offers; tools/ supplies them where the tool has them, and they do nothing elsewhere.
+proc flow_estimate_rules {rules} {}
+proc flow_net_layers {layers nets} {}
+if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
+  source $::env(FLOW_TOOL_HOOKS)
+}
+
 if {[info exists ::env(FLOW_INPUT_DB)]} {
   read_db $::env(FLOW_INPUT_DB)
 } else {
