@@ -61,9 +61,14 @@ port  band (um)        port  band (um)
 ===== ================ ===== ================
 
 The Pin map chapter lists every pin of that layout with its edge, layer,
-position and order along the edge, and the span of each bus. It is written
-by ``scripts/pin_map.py`` from a layout's DEF, and is written again from
-each layout that moves a pin. The supply pins are described under Power.
+position and order along the edge, and the span of each bus. It was written
+by ``scripts/pin_map.py`` from the DEF of that layout's pin stage. From
+commit dff7b9f the pin stage places every pin of revision A exactly where
+the chapter puts it, fixed, and revision B copies them, so every build gives
+these pins. Layouts built before that commit, release 1.0 among them, took
+the south pins from the pin placer, which put them in different places from
+one build to the next, so their south pins can differ from the chapter. The
+supply pins are described under Power.
 
 Clocks
 ------
@@ -84,21 +89,25 @@ The block's own trees have an insertion delay of at most 3.5 ns and a skew
 within 0.7 ns by the specification, and the MAC and buffer-writer trees are
 balanced to the insertion delay at the clock pins. Insertion delay is the
 late arrival from the clock pin at each register and SRAM clock pin,
-derates included. Run record r07 measured on its routed layout:
+derates included. Run record r13 measured on the routed layouts of commit
+804dd49, whose routes are left open with the router's violations:
 
-======== ======== ============= =========== ========
-clock    corner   earliest (ns) latest (ns) skew (ns)
-======== ======== ============= =========== ========
-clk_core ss       2.724         3.503       0.778
-clk_core ff       1.065         1.462       0.397
-clk_reg  ss       2.186         2.823       0.637
-======== ======== ============= =========== ========
+======== ======== ======== ============= =========== ========
+clock    revision corner   earliest (ns) latest (ns) skew (ns)
+======== ======== ======== ============= =========== ========
+clk_core A        ss       2.948         3.480       0.532
+clk_core A        ff       1.127         1.391       0.264
+clk_reg  A        ss       3.245         3.625       0.380
+clk_reg  A        ff       1.219         1.485       0.265
+clk_core B        ss       3.032         3.531       0.499
+clk_core B        ff       1.152         1.413       0.261
+clk_reg  B        ss       3.241         3.502       0.261
+clk_reg  B        ff       1.252         1.373       0.121
+======== ======== ======== ============= =========== ========
 
-The clk_core figures at the slow corner are just over both limits, and
-clk_reg at the fast corner was not recorded. The tree's settings and the
-outline have changed since, and the present floorplan has no routed layout.
-Its insertion delay is not yet measured, so the chip's trees cannot yet be
-balanced to a final figure.
+clk_reg of both revisions and clk_core of revision B are over the 3.5 ns
+limit at ss, by 2 to 125 ps, and these figures will move once the route is
+closed, so the chip's trees cannot yet be balanced to a final figure.
 
 Port budgets
 ------------
@@ -292,14 +301,11 @@ view                         contents and what it rests on
 
 The SRAMs have a typical-corner timing view only (1.8 V, 25 C), which both
 models and every sign-off corner use with a derate of 10%. Every timing
-figure on a path through an SRAM is therefore an estimate. Run record r12
+figure on a path through an SRAM is therefore an estimate. Run record r13
 made every view of both revisions from their routed layouts, whose routes
 are left open with the router's violations, so the views describe a layout
-that does not pass DRC or LVS, and the design is not signed off. In that
-run the clk_core tree reached the registers and SRAM clock pins after 3.04
-to 3.81 ns at ss and 1.23 to 1.52 ns at ff in revision A, and after 3.10 to
-3.97 ns and 1.28 to 1.63 ns in revision B; clk_reg after 2.53 to 2.97 ns
-at ss (A) and 2.52 to 3.11 ns (B).
+that does not pass DRC or LVS, and the design is not signed off. The clock
+arrivals of those layouts are in the table under Clocks.
 
 Revision B
 ----------
@@ -324,6 +330,6 @@ changes the following:
 
 The latencies and the frame rate are those of revision A. Everything inside
 the outline is laid out again for revision B, so its insertion delay, port
-timing and views are its own (run record r12). Its cell area is 623,751 um2,
-47.8% of the free core against the 48% bar (627,853 um2, 48.1%, in run
-record r11).
+timing and views are its own (run record r13). Its cell area is 626,115 um2,
+48.0% of the free core, which meets the 48% bar by 0.003 points (623,751
+um2 in run record r12, 627,853 um2 and 48.1% in run record r11).

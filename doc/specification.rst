@@ -171,33 +171,43 @@ Clocks and resets
 ``clk_core`` enters at the middle of the south edge and drives one tree for
 every register and the ten SRAMs, with insertion delay at most 3.5 ns and
 skew within 0.7 ns at every corner, because the MAC and buffer-writer trees
-are balanced to it. ``clk_reg`` drives the register port and its
-synchronizers near the south edge.
+are balanced to it. ``clk_reg`` drives the register port's registers, which
+stand in the table row with the engine, and its synchronizers.
 
 The ``clk_core`` tree follows the floorplan. A root buffer beside the pin
 drives one wire up the column gap to a hub halfway between the south channel
-and C0. At the hub, one feed buffer for each of the six channels (the south
-channel, C4 to C0) and each side of the gap drives a wire up or down the gap
-to that channel and along it. The channels lie nearly evenly about the hub,
-so the northern and southern feeds match in pairs. Along the channel the
-feed drives segment buffers and the channel's clock gates on its side. Each
-segment buffer drives up to twelve leaf buffers, and each leaf buffer a
-cluster of at most 30 register or SRAM clock pins within an 80 um strip.
-Each clock gate drives a buffer beside it, which drives leaf buffers over
-the gate's registers in the same way. Every sink is thus four stages from
-the pin (root, feed, segment, leaf), or five behind a gate (root, feed, gate,
-drive, leaf). A last pass adds delay buffers, a round at a time for up to
-eight rounds, ahead of each leaf net whose registers or SRAM pins are clocked
-more than 0.2 ns ahead of the latest of the tree as built. ``clk_reg`` has
-a tree of its own from its pin, built by the layout tool, with the same leaf
-buffers behind its gates.
+and C0. The channels within 600 um of the pin (the south channel and C4) take
+their feed buffers from that wire at their own height. At the hub, one feed
+buffer for each other channel and each side of the gap drives a wire up or
+down the gap to that channel and along it. Along the channel the feed drives
+segment buffers and the channel's clock gates on its side. Each segment
+buffer drives up to twelve leaf buffers, and each leaf buffer a cluster of
+at most 24 register or SRAM clock pins within an 80 um strip. Every clock
+gate is moved to the middle of its registers before the tree is built. A
+gate with more than one cluster drives a buffer beside it, which drives leaf
+buffers over the gate's registers in the same way, and a gate with one
+cluster drives its leaf buffer itself.
 
-An earlier tree let the tool build three levels below a buffer at each end
-of a channel. Those levels spread their latency over about a nanosecond, the
-branches behind the gates, fed from the hub without a buffer near the gate,
-came last, and the balance pass delayed the other registers to them:
-4.162 ns of insertion delay at ss in runs/r11. The present tree and its
-figures are in run record r12.
+The root's wire and the feeds' wires are held to met3 and met4. The tree is
+balanced in two passes on estimates from the kit's extraction rules.
+The first puts delay buffers ahead of the feeds of the channels that the
+tree reaches early, and then ahead of each segment buffer and clock gate
+along them, one stage a round, until the latest pin below each is within
+0.25 ns of the latest of the whole tree. The second adds delay
+buffers, a round at a time for up to eight rounds, ahead of each leaf net
+whose registers or SRAM pins are clocked more than 0.2 ns ahead of that
+latest pin, and takes out again any that would carry its pins more than
+0.05 ns past it. ``clk_reg`` has a tree of its own, built the same way: a
+root buffer beside its pin drives a hub buffer amid its registers, which
+drives its clock gates and leaf buffers over clusters of its registers.
+
+Two earlier trees missed the insertion limit. One let the tool build three
+levels below a buffer at each end of a channel: 4.162 ns at ss in runs/r11.
+The next fed every channel from the hub and balanced with strings of delay
+buffers ahead of the leaves, on estimates from the wire values alone. The
+routed tree came out 0.16 ns later than its aim, and the delayed branches up
+to 0.4 ns later (3.809 ns and 0.770 ns of skew in runs/r12). The present
+tree and its figures are in run record r13.
 
 Insertion delay is the late arrival from the clock pin at each register and
 SRAM clock pin, derates included. Skew is the spread of those arrivals over
@@ -519,4 +529,7 @@ points (about 4,000 um2), so the estimate leaves little room for error. The
 added cells are placed with the engine in the south channel and the table
 row, whose density against the 55% cap is checked at the first placement
 of revision B. The routed layout of run record r11 has 627,853 um2 of
-cells, 48.1%, which misses the bar by 0.1 point on a route left open.
+cells, 48.1%, which misses the bar by 0.1 point on a route left open. Those
+of run records r12 and r13 have 623,751 um2 (47.8%) and 626,115 um2 (48.0%,
+41 um2 under the bar), the second with clock clusters of 24 pins in place
+of 30.
