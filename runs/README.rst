@@ -43,6 +43,16 @@ r12 layout c, revision A    GDS, sign-off (j)    -1.404    not read   +0.050   9
 r12 layout c, revision B    GDS, sign-off (j)    -2.057    not read   +0.035   18,118 tracks (k)      10228 623,751 um2
 r12 layout d, revision A    GDS (l)              not read  not read   not read not read               not   571,001 um2
                                                                                                       run
+r13 layout a, revision A,   GDS, sign-off (m)    +0.111    not read   -0.204   11,891 tracks (n)      5,085 568,466 um2
+make signoff, clean
+r13 layout a, revision B,   GDS, sign-off (o)    not read  not read   not read 12,894 tracks          not   628,587 um2
+make signoff, clean                                                                                   read
+r13 layout b, revision A    GDS (p)              not read  not read   not read 9,049 tracks (n)       not   not read
+                                                                                                      run
+r13 layout b, revision B    GDS (p)              not read  not read   not read 24,511 tracks (n)      not   not read
+                                                                                                      run
+r13 layout c, revision A    GDS, sign-off (m)    -0.550    not read   +0.033   9,939 tracks (n)       4,066 562,520 um2
+r13 layout c, revision B    GDS, sign-off (m)    -0.559    not read   +0.010   20,729 tracks (n)      10179 626,115 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -61,4 +71,13 @@ TNS was not read from them. (k) detailed routing of layout c ended with 20,044 (
 25,974 (B) violations by sign-off's count, and that of layout b with 20,335 (A, sign-off's count);
 the route is left open. (l) no sign-off run: layout a's clock-tree check stopped on
 1,935 clock pins without parasitics, and layout d was judged by the clock-tree and layout checks
-alone (revision B at 48.3% utilization), as runs/r12 records.
+alone (revision B at 48.3% utilization), as runs/r12 records. (m) whole
+sign-off runs, layout a's by ``make signoff`` in a clean clone and layout c's
+with ``--record``; TNS was not read. (n) the router's own count after its
+900 s limit: 24,592 (layout a, A), 18,807 and 73,288 (b), 20,325 and 62,919
+(c); sign-off read 20,725 and 25,479 on layout c. (o) sign-off's extraction
+wrote a SPEF that its timer rejected at a net that the route left open, so
+its timing, power and IR checks stopped (runs/r13); the global-route figure
+is of another build of the same commit. (p) no sign-off run; judged by the
+clock-tree check. Layout b is 247c15d with the branch delays of 804dd49,
+without the trunk's layer range.
