@@ -59,7 +59,7 @@ Changes
   estimates of the northern channels had read up to 0.34 ns later than
   routed, where the router had put those wires on met4 anyway.
 - and2_0 is padded by a site in every legalization, as conb_1 was (commit
-  cce73b6). Both npc.2 markers of r12 sat where and2_0 abutted o21ai_0: the
+  7ddb532). Both npc.2 markers of r12 sat where and2_0 abutted o21ai_0: the
   nitride cut of and2_0 steps in 0.16 um from its edge, against the rule's
   0.27 um. The whole sign-off run of layout a read no npc.2 marker.
 
