@@ -53,6 +53,8 @@ r13 layout b, revision B    GDS (p)              not read  not read   not read 2
                                                                                                       run
 r13 layout c, revision A    GDS, sign-off (m)    -0.550    not read   +0.033   9,939 tracks (n)       4,066 562,520 um2
 r13 layout c, revision B    GDS, sign-off (m)    -0.559    not read   +0.010   20,729 tracks (n)      10179 626,115 um2
+r13 layout d, revision A    GDS (p)              not read  not read   not read 9,992 tracks (n)       not   not read
+                                                                                                      run
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -75,9 +77,11 @@ alone (revision B at 48.3% utilization), as runs/r12 records. (m) whole
 sign-off runs, layout a's by ``make signoff`` in a clean clone and layout c's
 with ``--record``; TNS was not read. (n) the router's own count after its
 900 s limit: 24,592 (layout a, A), 18,807 and 73,288 (b), 20,325 and 62,919
-(c); sign-off read 20,725 and 25,479 on layout c. (o) sign-off's extraction
+(c), 76,101 (d, cut short by a loaded machine); sign-off read 20,725 and
+25,479 on layout c. (o) sign-off's extraction
 wrote a SPEF that its timer rejected at a net that the route left open, so
 its timing, power and IR checks stopped (runs/r13); the global-route figure
 is of another build of the same commit. (p) no sign-off run; judged by the
 clock-tree check. Layout b is 247c15d with the branch delays of 804dd49,
-without the trunk's layer range.
+without the trunk's layer range; layout d is 804dd49 with clk_reg's hub wire
+also held to met3 and met4, not kept.

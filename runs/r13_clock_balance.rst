@@ -88,6 +88,8 @@ b, A       247c15d with the branch  3.596 / 0.512    3.454 / 0.250    9,049     
 b, B       as above                 3.680 / 0.615    3.347 / 0.253    24,511    73,288
 c, A       804dd49                  3.480 / 0.532    3.625 / 0.380    9,939     20,325
 c, B       804dd49                  3.531 / 0.499    3.502 / 0.261    20,729    62,919
+d, A       804dd49, clk_reg's hub   3.340 / 0.470    3.428 / 0.211    9,992     76,101
+           wire on met3 and met4
 ========== ======================== ================ ================ ========= =========
 
 Overflow is the global router's after its last round, and the violations
@@ -129,6 +131,15 @@ Tried and not kept
 - clk_reg's hub driving a buffer for each 300 um strip of the table row:
   the placed estimate of clk_reg rose from 3.045 to 3.137 ns, since each
   strip held one gate and the hub's wire stayed as long.
+- clk_reg's hub wire held to met3 and met4 as well, as a whole layout of
+  revision A in a separate build folder (layout d). The clock-tree check read
+  clk_core 3.340 ns and 0.470 ns, clk_reg 3.428 ns and 0.211 ns, but the
+  router, on a machine loaded by two sign-off runs, stopped on its 900 s
+  limit after one round with 76,101 violations (20,325 on layout c), so the
+  extraction lacked much of the wire. Read stage by stage, the hub's wire
+  still carried 0.494 pF (0.535 pF on layout c), and the gain lay in the
+  stages after it. The change was not kept, since no run on a settled route
+  showed it.
 
 Sign-off
 --------
