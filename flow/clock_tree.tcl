@@ -111,6 +111,16 @@ foreach iterm [$clock_net getITerms] {
 # lie nearly evenly about the hub, so the halves match.
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+set small_leaf_master [[ord::get_db] findMaster $::env(CLOCK_SMALL_LEAF_BUFFER)]
+
+# A cluster of few registers takes a smaller leaf buffer, since clkbuf_16 over one to a dozen pins
+# spent area that revision B does not have (runs/r14).
+proc leaf_master_for {iterms} {
+  if {[llength $iterms] <= $::env(CLOCK_SMALL_LEAF_SIZE)} {
+    return $::small_leaf_master
+  }
+  return $::leaf_master
+}
 
 # Sinks in clusters of at most CLOCK_CLUSTER_SIZE within strips CLOCK_CLUSTER_DIAMETER wide, as
 # {iterms x y} with the cluster's middle.
@@ -129,13 +139,29 @@ proc leaf_clusters {iterms} {
     for {set index 0} {$index < $count} {incr index} {
       set part [lrange $members [expr {$index * [llength $members] / $count}] \
         [expr {($index + 1) * [llength $members] / $count - 1}]]
-      set cx 0.0
-      set cy 0.0
-      foreach member $part {
-        set cx [expr {$cx + [lindex $member 1] / [llength $part]}]
-        set cy [expr {$cy + [lindex $member 2] / [llength $part]}]
+
+      # A part that runs far along the strip is cut again, since such leaf nets carried 0.145 pF and
+      # 152 ps of clock slew at tt on revision B (runs/r13).
+      set span [expr {[lindex $part end 2] - [lindex $part 0 2]}]
+      set pieces [expr {int(ceil($span / $::env(CLOCK_CLUSTER_HEIGHT)))}]
+      if {$pieces < 1} {
+        set pieces 1
       }
-      lappend clusters [list [lmap member $part {lindex $member 0}] $cx $cy]
+      for {set piece 0} {$piece < $pieces} {incr piece} {
+        set low [expr {[lindex $part 0 2] + $piece * $span / $pieces}]
+        set high [expr {$piece == $pieces - 1 ? Inf : $low + $span / $pieces}]
+        set cut [lmap member $part {expr {[lindex $member 2] >= $low && [lindex $member 2] < $high ? $member : [continue]}}]
+        if {![llength $cut]} {
+          continue
+        }
+        set cx 0.0
+        set cy 0.0
+        foreach member $cut {
+          set cx [expr {$cx + [lindex $member 1] / [llength $cut]}]
+          set cy [expr {$cy + [lindex $member 2] / [llength $cut]}]
+        }
+        lappend clusters [list [lmap member $cut {lindex $member 0}] $cx $cy]
+      }
     }
   }
   return $clusters
@@ -185,11 +211,30 @@ for {set level 0} {$level < [llength $levels]} {incr level} {
     set level_net [odb::dbNet_create $block clock_level_${level}_$side]
     set feed_x [expr {$side eq "west" ? $gap_x - 5 : $gap_x + 5}]
     lappend trunk_insts [add_buffer $block $trunk_master clock_feed_${level}_$side $feed_x $feed_y $feed_net $level_net]
-    foreach iterm $side_gates {
-      $iterm disconnect
-      $iterm connect $level_net
+
+    # A feed takes up to CLOCK_FEED_GATES gates, those nearest the gap, and further groups of gates
+    # along the channel take feeds of their own from the same wire, since the 33 octet-count gates of
+    # revision B's C3 loaded one feed with 0.55 pF and a slew of 0.82 ns at ss (runs/r14).
+    set ordered [lsort -real -index 1 [lmap iterm $side_gates {
+      list $iterm [expr {abs([microns [lindex [$iterm getAvgXY] 1]] - $gap_x)}]
+    }]]
+    set group_count [expr {max(1, ([llength $ordered] + $::env(CLOCK_FEED_GATES) - 1) / $::env(CLOCK_FEED_GATES))}]
+    for {set group 0} {$group < $group_count} {incr group} {
+      set part [lrange $ordered [expr {$group * [llength $ordered] / $group_count}] \
+        [expr {($group + 1) * [llength $ordered] / $group_count - 1}]]
+      set gate_net $level_net
+      if {$group > 0} {
+        set gate_net [odb::dbNet_create $block clock_level_${level}_${side}_$group]
+        lappend trunk_insts [add_buffer $block $trunk_master clock_feed_${level}_${side}_$group $feed_x \
+          [expr {$feed_y + 3 * $direction * $group}] $feed_net $gate_net]
+      }
+      foreach member $part {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $gate_net
+      }
     }
-    puts [format "level %d %s: %5d sinks, %d clock gates" $level $side [llength $side_sinks] [llength $side_gates]]
+    puts [format "level %d %s: %5d sinks, %d clock gates on %d feeds" $level $side [llength $side_sinks] \
+      [llength $side_gates] $group_count]
 
     # segment buffers along the channel, each driving up to CLOCK_SEGMENT_LEAVES leaf buffers
     set leaves [lsort -real -index 1 [leaf_clusters $side_sinks]]
@@ -208,7 +253,7 @@ for {set level 0} {$level < [llength $levels]} {incr level} {
       foreach leaf $members {
         lassign $leaf iterms lx ly
         set leaf_net [odb::dbNet_create $block clock_cluster_${level}_${side}_${segment}_$index]
-        lappend trunk_insts [add_buffer $block $leaf_master clock_leaf_${level}_${side}_${segment}_$index $lx $ly \
+        lappend trunk_insts [add_buffer $block [leaf_master_for $iterms] clock_leaf_${level}_${side}_${segment}_$index $lx $ly \
           $segment_net $leaf_net]
         foreach iterm $iterms {
           $iterm disconnect
@@ -220,51 +265,131 @@ for {set level 0} {$level < [llength $levels]} {incr level} {
   }
 }
 # clk_reg
-# A root buffer at the pin drives a hub buffer amid the registers, which drives the clock gates and
-# leaf buffers over clusters of the registers. The tree builder had put its first two buffers at the
-# west edge, 700 um from both the pin and the registers (runs/r13).
+# Each clock gate of clk_reg is copied for every group of its registers, and each group of gates and
+# registers gets a branch buffer, which a hub buffer drives from the root buffer at the pin. The
+# registers of one gate stood 1,100 um apart, at both ends of the table row, and one gate and one
+# hub over both ends read slews of 0.6 and 0.8 ns and 3.625 ns of insertion delay at ss (runs/r13).
+# A gate copy drives its few registers alone, and takes the stage that a leaf buffer takes for the
+# registers without a gate.
+proc load_groups {iterms reach} {
+  set members {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend members [list $iterm [microns $x] [microns $y]]
+  }
+  set groups {}
+  foreach member [lsort -real -index 1 $members] {
+    lassign $member iterm x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] first_x first_y
+      if {abs($x - $first_x) <= $reach && abs($y - $first_y) <= $reach} {
+        lset groups $index 1 [concat [lindex $groups $index 1] [list $member]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y] [list $member]]
+    }
+  }
+  return [lmap group $groups {
+    set part [lindex $group 1]
+    set cx 0.0
+    set cy 0.0
+    foreach member $part {
+      set cx [expr {$cx + [lindex $member 1] / [llength $part]}]
+      set cy [expr {$cy + [lindex $member 2] / [llength $part]}]
+    }
+    list [lmap member $part {lindex $member 0}] $cx $cy
+  }]
+}
+
 set small_net [$block findNet $::env(CLOCK_TREE_SMALL)]
 set small_sinks {}
 set small_gates {}
-set sum_x 0.0
-set sum_y 0.0
 foreach iterm [$small_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
-  lassign [$iterm getAvgXY] found x y
-  set sum_x [expr {$sum_x + [microns $x]}]
-  set sum_y [expr {$sum_y + [microns $y]}]
   if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
-    lappend small_gates $iterm
+    lappend small_gates [$iterm getInst]
   } else {
     lappend small_sinks $iterm
   }
 }
-set count [expr {[llength $small_sinks] + [llength $small_gates]}]
-lassign [[lindex [$small_net getBTerms] 0] getFirstPinLocation] found small_x small_y
-set small_feed [odb::dbNet_create $block clock_small_feed]
-set small_span [odb::dbNet_create $block clock_small_span]
-lappend trunk_insts [add_buffer $block $trunk_master clock_small_root [microns $small_x] [expr {[microns $small_y] + 20}] \
-  $small_net $small_feed]
-lappend trunk_insts [add_buffer $block $trunk_master clock_small_hub [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
-  $small_feed $small_span]
-foreach iterm $small_gates {
-  $iterm disconnect
-  $iterm connect $small_span
+
+# gate copies
+set small_loads {}
+set small_direct {}
+foreach gate $small_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set registers [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set copy 0
+  foreach group [load_groups $registers $::env(CLOCK_GROUP_REACH)] {
+    lassign $group iterms gx gy
+    set instance $gate
+    if {$copy > 0} {
+      set instance [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copy]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$instance findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block clock_copy_[$gated getName]_$copy]
+      [$instance findITerm GCLK] connect $copy_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    $instance setLocation [expr {round($gx * $dbu)}] [expr {round($gy * $dbu)}]
+    $instance setPlacementStatus PLACED
+    lappend small_loads [$instance findITerm CLK]
+    lappend small_direct $instance
+    incr copy
+  }
+  puts [format "clk_reg gate %s: %d registers, %d copies" [$gate getName] [llength $registers] $copy]
 }
+
+# leaf buffers of the registers without a gate
 set index 0
 foreach leaf [leaf_clusters $small_sinks] {
   lassign $leaf iterms lx ly
   set leaf_net [odb::dbNet_create $block clock_cluster_small_$index]
-  lappend trunk_insts [add_buffer $block $leaf_master clock_leaf_small_$index $lx $ly $small_span $leaf_net]
+  set leaf [add_buffer $block [leaf_master_for $iterms] clock_leaf_small_$index $lx $ly $small_net $leaf_net]
+  lappend trunk_insts $leaf
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $leaf_net
   }
+  lappend small_loads [$leaf findITerm A]
   incr index
 }
-puts [format "clk_reg: %d sinks in %d leaves, %d clock gates" [llength $small_sinks] $index [llength $small_gates]]
+
+# root, hub and branches
+lassign [[lindex [$small_net getBTerms] 0] getFirstPinLocation] found small_x small_y
+set small_feed [odb::dbNet_create $block clock_small_feed]
+set small_span [odb::dbNet_create $block clock_small_span]
+set branches [load_groups $small_loads $::env(CLOCK_GROUP_REACH)]
+set hub_x [tcl::mathfunc::double [lindex [lsort -real [lmap branch $branches {lindex $branch 1}]] [expr {[llength $branches] / 2}]]]
+set hub_y [tcl::mathfunc::double [lindex [lsort -real [lmap branch $branches {lindex $branch 2}]] [expr {[llength $branches] / 2}]]]
+lappend trunk_insts [add_buffer $block $trunk_master clock_small_root [microns $small_x] [expr {[microns $small_y] + 20}] \
+  $small_net $small_feed]
+lappend trunk_insts [add_buffer $block $trunk_master clock_small_hub $hub_x $hub_y $small_feed $small_span]
+set index 0
+foreach branch $branches {
+  lassign $branch iterms bx by
+  set branch_net [odb::dbNet_create $block clock_small_branch_$index]
+  lappend trunk_insts [add_buffer $block $trunk_master clock_small_buffer_$index $bx $by $small_span $branch_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  incr index
+}
+puts [format "clk_reg: %d sinks without a gate, %d gates, %d gate copies and leaves in %d branches" \
+  [llength $small_sinks] [llength $small_gates] [llength $small_loads] [llength $branches]]
 global_connect
 
 # The long trunk wires keep to the upper layers, where the router put them anyway, so that the
@@ -282,7 +407,7 @@ foreach inst $trunk_insts {
 # Each clock gate drives, through a buffer beside it, leaf buffers over clusters of its registers,
 # as the segments do.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || $inst in $small_direct} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
@@ -310,7 +435,7 @@ foreach inst [$block getInsts] {
   foreach leaf $leaves {
     lassign $leaf iterms lx ly
     set leaf_net [odb::dbNet_create $block clock_cluster_[$gated getName]_$index]
-    lappend trunk_insts [add_buffer $block $leaf_master clock_leaf_[$gated getName]_$index $lx $ly $drive_net $leaf_net]
+    lappend trunk_insts [add_buffer $block [leaf_master_for $iterms] clock_leaf_[$gated getName]_$index $lx $ly $drive_net $leaf_net]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $leaf_net
