@@ -113,8 +113,8 @@ set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
 set small_leaf_master [[ord::get_db] findMaster $::env(CLOCK_SMALL_LEAF_BUFFER)]
 
-# A cluster of few registers takes a smaller leaf buffer, since clkbuf_16 over one to a dozen pins
-# spent area that revision B does not have (runs/r14).
+# A cluster of few registers takes a smaller leaf buffer, since clkbuf_16 over a handful of pins spent
+# area that revision B does not have (runs/r14).
 proc leaf_master_for {iterms} {
   if {[llength $iterms] <= $::env(CLOCK_SMALL_LEAF_SIZE)} {
     return $::small_leaf_master
@@ -269,8 +269,9 @@ for {set level 0} {$level < [llength $levels]} {incr level} {
 # registers gets a branch buffer, which a hub buffer drives from the root buffer at the pin. The
 # registers of one gate stood 1,100 um apart, at both ends of the table row, and one gate and one
 # hub over both ends read slews of 0.6 and 0.8 ns and 3.625 ns of insertion delay at ss (runs/r13).
-# A gate copy drives its few registers alone, and takes the stage that a leaf buffer takes for the
-# registers without a gate.
+# A gate copy drives up to CLOCK_GATE_DIRECT_LOADS registers alone, and takes the stage that a leaf
+# buffer takes for the registers without a gate. Copies over more registers drive a leaf buffer, since
+# sdlclkp_4 over eight registers and 120 um gave 159 ps of clock pin slew at tt (runs/r14).
 proc load_groups {iterms reach} {
   set members {}
   foreach iterm $iterms {
@@ -346,7 +347,9 @@ foreach gate $small_gates {
     $instance setLocation [expr {round($gx * $dbu)}] [expr {round($gy * $dbu)}]
     $instance setPlacementStatus PLACED
     lappend small_loads [$instance findITerm CLK]
-    lappend small_direct $instance
+    if {[llength $iterms] <= $::env(CLOCK_GATE_DIRECT_LOADS)} {
+      lappend small_direct $instance
+    }
     incr copy
   }
   puts [format "clk_reg gate %s: %d registers, %d copies" [$gate getName] [llength $registers] $copy]

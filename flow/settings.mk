@@ -95,13 +95,15 @@ CLOCK_CLUSTER_DIAMETER = 80
 # leaves of 30 pins gave 227 ps of clock pin slew at tt in runs/r12, against sign-off's 150 ps.
 CLOCK_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CLOCK_SMALL_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_8
-CLOCK_SMALL_LEAF_SIZE = 12
+# a clkbuf_8 leaf over 12 pins and 0.087 pF gave 153 ps of clock pin slew at tt in runs/r14
+CLOCK_SMALL_LEAF_SIZE = 6
 # leaf clusters of up to 386 um along a strip carried 0.145 pF on revision B in runs/r13
 CLOCK_CLUSTER_HEIGHT = 160
 CLOCK_SEGMENT_LEAVES = 12
 CLOCK_FEED_GATES = 12
 # clk_reg's gates are copied, and its loads branched, for each group of loads within this reach
 CLOCK_GROUP_REACH = 200
+CLOCK_GATE_DIRECT_LOADS = 4
 # The segment buffers' wires along the channels keep to met3 and met4 too: routed on any layer, C3's
 # came out a third heavier than estimated and revision A's latest sink 0.12 ns later (runs/r14).
 CLOCK_TRUNK_NETS = clock_trunk_feed clock_level_* clock_small_feed clock_small_span clock_span_*
