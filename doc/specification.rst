@@ -180,15 +180,20 @@ and C0. The channels within 600 um of the pin (the south channel and C4) take
 their feed buffers from that wire at their own height. At the hub, one feed
 buffer for each other channel and each side of the gap drives a wire up or
 down the gap to that channel and along it. Along the channel the feed drives
-segment buffers and the channel's clock gates on its side. Each segment
-buffer drives up to twelve leaf buffers, and each leaf buffer a cluster of
-at most 24 register or SRAM clock pins within an 80 um strip. Every clock
-gate is moved to the middle of its registers before the tree is built. A
-gate with more than one cluster drives a buffer beside it, which drives leaf
-buffers over the gate's registers in the same way, and a gate with one
-cluster drives its leaf buffer itself.
+segment buffers and up to twelve of the channel's clock gates on its side,
+those nearest the gap. Further groups of up to twelve gates along the
+channel take feed buffers of their own beside it, from the same wire, which
+revision B's 33 octet-count gates in C3 need. Each segment buffer drives up
+to twelve leaf buffers, and each leaf buffer a cluster of at most 24
+register or SRAM clock pins within an 80 um strip and 160 um along it. A
+cluster of six pins or fewer takes a clkbuf_8 leaf, and a larger one a
+clkbuf_16. Every clock gate is moved to the middle of its registers before
+the tree is built. A gate with more than one cluster drives a buffer beside
+it, which drives leaf buffers over the gate's registers in the same way,
+and a gate with one cluster drives its leaf buffer itself.
 
-The root's wire and the feeds' wires are held to met3 and met4. The tree is
+The root's wire, the feeds' wires and the segment buffers' wires are held to
+met3 and met4. The tree is
 balanced in two passes on estimates from the kit's extraction rules.
 The first puts delay buffers ahead of the feeds of the channels that the
 tree reaches early, and then ahead of each segment buffer and clock gate
@@ -197,17 +202,29 @@ along them, one stage a round, until the latest pin below each is within
 buffers, a round at a time for up to eight rounds, ahead of each leaf net
 whose registers or SRAM pins are clocked more than 0.2 ns ahead of that
 latest pin, and takes out again any that would carry its pins more than
-0.05 ns past it. ``clk_reg`` has a tree of its own, built the same way: a
-root buffer beside its pin drives a hub buffer amid its registers, which
-drives its clock gates and leaf buffers over clusters of its registers.
+0.05 ns past it.
+
+``clk_reg`` has a tree of its own. Each of its five clock gates enables
+registers at both ends of the table row, 1,100 um apart, so each gate is
+copied for every group of its registers within 200 um, and each copy stands
+amid its group. A copy drives up to four registers itself, and more through
+a leaf buffer. The registers without a gate take leaf buffers over clusters
+as above. Each group of gate copies
+and leaf buffers within 200 um takes a branch buffer, a hub buffer at the
+median of the branches drives the branch buffers, and a root buffer beside
+the pin drives the hub. The root's and the hub's wires are held to met3 and
+met4, and the same balance passes follow.
 
 Two earlier trees missed the insertion limit. One let the tool build three
 levels below a buffer at each end of a channel: 4.162 ns at ss in runs/r11.
 The next fed every channel from the hub and balanced with strings of delay
 buffers ahead of the leaves, on estimates from the wire values alone. The
 routed tree came out 0.16 ns later than its aim, and the delayed branches up
-to 0.4 ns later (3.809 ns and 0.770 ns of skew in runs/r12). The present
-tree and its figures are in run record r13.
+to 0.4 ns later (3.809 ns and 0.770 ns of skew in runs/r12). The tree of
+run record r13 met the limits for revision A's ``clk_core`` only: one gate
+and one hub over both ends of the table row left ``clk_reg`` at 3.625 ns,
+and revision B's gates on two feeds left its ``clk_core`` at 3.531 ns. The
+present tree and its figures are in run record r14.
 
 Insertion delay is the late arrival from the clock pin at each register and
 SRAM clock pin, derates included. Skew is the spread of those arrivals over
