@@ -89,25 +89,25 @@ The block's own trees have an insertion delay of at most 3.5 ns and a skew
 within 0.7 ns by the specification, and the MAC and buffer-writer trees are
 balanced to the insertion delay at the clock pins. Insertion delay is the
 late arrival from the clock pin at each register and SRAM clock pin,
-derates included. Run record r13 measured on the routed layouts of commit
-804dd49, whose routes are left open with the router's violations:
+derates included. Run record r14 measured on the routed layouts of commit
+e34511e, whose routes are left open with the router's violations:
 
 ======== ======== ======== ============= =========== ========
 clock    revision corner   earliest (ns) latest (ns) skew (ns)
 ======== ======== ======== ============= =========== ========
-clk_core A        ss       2.948         3.480       0.532
-clk_core A        ff       1.127         1.391       0.264
-clk_reg  A        ss       3.245         3.625       0.380
-clk_reg  A        ff       1.219         1.485       0.265
-clk_core B        ss       3.032         3.531       0.499
-clk_core B        ff       1.152         1.413       0.261
-clk_reg  B        ss       3.241         3.502       0.261
-clk_reg  B        ff       1.252         1.373       0.121
+clk_core A        ss       2.921         3.397       0.476
+clk_core A        ff       1.110         1.381       0.271
+clk_reg  A        ss       3.151         3.326       0.175
+clk_reg  A        ff       1.227         1.320       0.093
+clk_core B        ss       2.861         3.332       0.471
+clk_core B        ff       1.077         1.328       0.251
+clk_reg  B        ss       2.848         3.044       0.196
+clk_reg  B        ff       1.105         1.179       0.074
 ======== ======== ======== ============= =========== ========
 
-clk_reg of both revisions and clk_core of revision B are over the 3.5 ns
-limit at ss, by 2 to 125 ps, and these figures will move once the route is
-closed, so the chip's trees cannot yet be balanced to a final figure.
+Every tree meets both limits in both revisions. These figures will move
+once the route is closed, so the chip's trees cannot yet be balanced to a
+final figure.
 
 Port budgets
 ------------
@@ -301,7 +301,7 @@ view                         contents and what it rests on
 
 The SRAMs have a typical-corner timing view only (1.8 V, 25 C), which both
 models and every sign-off corner use with a derate of 10%. Every timing
-figure on a path through an SRAM is therefore an estimate. Run record r13
+figure on a path through an SRAM is therefore an estimate. Run record r14
 made every view of both revisions from their routed layouts, whose routes
 are left open with the router's violations, so the views describe a layout
 that does not pass DRC or LVS, and the design is not signed off. The clock
@@ -330,6 +330,6 @@ changes the following:
 
 The latencies and the frame rate are those of revision A. Everything inside
 the outline is laid out again for revision B, so its insertion delay, port
-timing and views are its own (run record r13). Its cell area is 626,115 um2,
-48.0% of the free core, which meets the 48% bar by 0.003 points (623,751
-um2 in run record r12, 627,853 um2 and 48.1% in run record r11).
+timing and views are its own (run record r14). Its cell area is 623,475 um2,
+47.8% of the free core, under the 48% bar by 2,681 um2 (626,115 um2 and
+48.0% in run record r13).

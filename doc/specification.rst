@@ -549,4 +549,5 @@ of revision B. The routed layout of run record r11 has 627,853 um2 of
 cells, 48.1%, which misses the bar by 0.1 point on a route left open. Those
 of run records r12 and r13 have 623,751 um2 (47.8%) and 626,115 um2 (48.0%,
 41 um2 under the bar), the second with clock clusters of 24 pins in place
-of 30.
+of 30. That of run record r14 has 623,475 um2 (47.8%, 2,681 um2 under the
+bar), with clkbuf_8 leaves over clusters of up to six pins.

@@ -55,6 +55,20 @@ r13 layout c, revision A    GDS, sign-off (m)    -0.550    not read   +0.033   9
 r13 layout c, revision B    GDS, sign-off (m)    -0.559    not read   +0.010   20,729 tracks (n)      10179 626,115 um2
 r13 layout d, revision A    GDS (p)              not read  not read   not read 9,992 tracks (n)       not   not read
                                                                                                       run
+r14 t1, revision A          GDS (r)              not read  not read   not read 9,669 tracks (s)       not   not read
+                                                                                                      run
+r14 t1, revision B          GDS (r)              not read  not read   not read 19,852 tracks (s)      not   not read
+                                                                                                      run
+r14 t2, revision A, 770e4e3 GDS, sign-off (q)    -0.215    not read   -0.003   10,283 tracks (s)      4,119 562,946 um2
+r14 t2, revision B, 770e4e3 GDS, clocks (r)      -1.358    not read   not read 22,059 tracks (s)      not   622,739 um2
+                                                                                                      run
+r14 t3, revision A          GDS, clocks (r)      not read  not read   not read 10,336 tracks (s)      not   563,686 um2
+                                                                                                      run
+r14 t3, revision B          GDS, clocks (r)      not read  not read   not read 22,208 tracks (s)      not   622,451 um2
+                                                                                                      run
+r14 t4, revision A, make    GDS, sign-off (t)    +0.297    not read   -0.009   9,256 tracks (s)       4,069 563,799 um2
+signoff, clean, 8330b56
+r14 t4, revision B, e34511e GDS, sign-off (t)    -1.248    not read   +0.031   22,487 tracks (s)      12505 623,475 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -84,4 +98,13 @@ its timing, power and IR checks stopped (runs/r13); the global-route figure
 is of another build of the same commit. (p) no sign-off run; judged by the
 clock-tree check. Layout b is 247c15d with the branch delays of 804dd49,
 without the trunk's layer range; layout d is 804dd49 with clk_reg's hub wire
-also held to met3 and met4, not kept.
+also held to met3 and met4, not kept. (q) a whole sign-off run without
+``--record``, which failed only on ``record``. (r) sign-off's clocks check
+alone, or its run stopped after the clocks, slack and electrical checks once
+the next layout was under way; t1 was judged by the clock-tree check. (s)
+the router's own count after its 900 s limit: 19,273 and 58,245 (t1),
+20,809 and 68,965 (t2), 22,476 and 67,299 (t3), 19,706 and 67,794 (the last
+layouts); sign-off read 21,140 and 28,067 on the last. (t) revision A by
+``make signoff`` in a clean clone of 8330b56, with ``--record``; revision B
+by the same steps on the same commit's layout in the working build, with
+``--record``.

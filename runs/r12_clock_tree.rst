@@ -1,5 +1,5 @@
 r12 the clock tree built by script, and the recorded sign-off runs
-=================================================================
+==================================================================
 
 Starting point: the layouts of r11, where the clock-tree check read clk_core
 at 4.162 ns of insertion delay (at most 3.5) and 0.640 ns of skew at ss,
@@ -171,7 +171,7 @@ balance pass meets the same placement-to-route shift there.
 
 The routed layout of revision A, layout c (``make routed-picture``):
 
-.. image:: psfp_routed.png
+.. image:: r12_routed.png
    :width: 300
 
 Not run

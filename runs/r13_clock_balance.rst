@@ -209,7 +209,7 @@ passed for both revisions.
 
 The routed layout of revision A, layout c (``make routed-picture``):
 
-.. image:: psfp_routed.png
+.. image:: r13_routed.png
    :width: 300
 
 Status
