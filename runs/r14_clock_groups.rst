@@ -185,8 +185,8 @@ region density (<= 55%)         fail, west strip 64.4%,    fail, west strip 67.5
 scan enable fanout (<= 24)      pass, 23                   pass, 23
 clock tree, ss and ff           pass                       pass
 four-state reset                pass                       pass
-scan shift, 8 chains            pass, 4,312 bits a chain,  not finished when this was
-                                0 mismatches               written
+scan shift, 8 chains            pass, 4,312 bits a chain,  pass, 4,861 bits a chain,
+                                0 mismatches               0 mismatches
 =============================== ========================== ==========================
 
 Status
