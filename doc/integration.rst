@@ -99,10 +99,10 @@ clk_core A        ss       2.921         3.397       0.476
 clk_core A        ff       1.110         1.381       0.271
 clk_reg  A        ss       3.151         3.326       0.175
 clk_reg  A        ff       1.227         1.320       0.093
-clk_core B        ss       2.861         3.332       0.471
-clk_core B        ff       1.077         1.328       0.251
-clk_reg  B        ss       2.848         3.044       0.196
-clk_reg  B        ff       1.105         1.179       0.074
+clk_core B        ss       2.858         3.361       0.503
+clk_core B        ff       1.076         1.327       0.251
+clk_reg  B        ss       2.846         3.042       0.195
+clk_reg  B        ff       1.105         1.178       0.073
 ======== ======== ======== ============= =========== ========
 
 Every tree meets both limits in both revisions. These figures will move

@@ -68,7 +68,14 @@ r14 t3, revision B          GDS, clocks (r)      not read  not read   not read 2
                                                                                                       run
 r14 t4, revision A, make    GDS, sign-off (t)    +0.297    not read   -0.009   9,256 tracks (s)       4,069 563,799 um2
 signoff, clean, 8330b56
-r14 t4, revision B, e34511e GDS, sign-off (t)    -1.248    not read   +0.031   22,487 tracks (s)      12505 623,475 um2
+r14 t4, revision B, make    GDS, sign-off (t)    -1.236    not read   +0.033   22,487 tracks (s)      11437 623,475 um2
+signoff, clean, 8330b56
+r14 t4, revision B, e34511e GDS, sign-off (u)    -1.248    not read   +0.031   22,487 tracks (s)      12505 623,475 um2
+in the working build
+r14 long detailed route of  detailed route (v)   not read  not read   not read 9,939 tracks           not   not read
+r13 layout c, revision A                                                                              run
+r14 C3 taller by 6.9 um,    global route         not read  not read   not read 11,690 tracks          not   not read
+revision A                                                                                            run
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -103,8 +110,12 @@ also held to met3 and met4, not kept. (q) a whole sign-off run without
 alone, or its run stopped after the clocks, slack and electrical checks once
 the next layout was under way; t1 was judged by the clock-tree check. (s)
 the router's own count after its 900 s limit: 19,273 and 58,245 (t1),
-20,809 and 68,965 (t2), 22,476 and 67,299 (t3), 19,706 and 67,794 (the last
-layouts); sign-off read 21,140 and 28,067 on the last. (t) revision A by
-``make signoff`` in a clean clone of 8330b56, with ``--record``; revision B
-by the same steps on the same commit's layout in the working build, with
-``--record``.
+20,809 and 68,965 (t2), 22,476 and 67,299 (t3), 19,706 and 61,034 (t4 in
+the clean clone), 67,794 (t4 of revision B in the working build); sign-off
+read 21,140 and 26,044 on t4 in the clean clone. (t) both revisions by
+``make signoff`` in a clean clone of 8330b56, with ``--record``. (u) the
+same commit's revision B built and signed off in the working build beside
+other runs: same placement and global route, another detailed route
+(runs/r14). (v) layout c's global route routed again with a 5,400 s limit
+at 8 threads; the router ended its own passes after 502 s with 20,266
+violations.

@@ -98,7 +98,9 @@ t3, A      t2, copies over four registers  3.364 / 0.477  3.189 / 0.169  10,336 
 t3, B      as above                        3.309 / 0.446  3.128 / 0.252  22,208    67,299
 t4, A      t3, clkbuf_8 leaves of at most  3.397 / 0.476  3.326 / 0.175  9,256     19,706
            six pins (e34511e)
-t4, B      as above                        3.332 / 0.471  3.044 / 0.196  22,487    67,794
+t4, B      as above                        3.361 / 0.503  3.042 / 0.195  22,487    61,034
+t4, B      the same commit, built again    3.332 / 0.471  3.044 / 0.196  22,487    67,794
+           beside other runs
 ========== =============================== ============== ============== ========= =========
 
 Every tree of t1 to t4 passes 3.5 ns and 0.7 ns at ss and at ff. Layout t1
@@ -133,11 +135,10 @@ heights stayed.
 Sign-off
 --------
 
-The last layouts (t4) are commit e34511e. Revision A ran by ``make signoff``
-in a clean clone of 8330b56 (which changes only documents and the pending
-rows after e34511e), and revision B by the same steps on that commit's
-layout in the working build, both with ``--record``, which renewed
-runs/signoff.csv. From their run folders::
+The last layouts (t4) are commit e34511e. Both revisions ran by ``make
+signoff SIGNOFF_RUN_ARGS=--record`` in a clean clone of 8330b56, which
+changes only documents and the pending rows after e34511e, and which renewed
+runs/signoff.csv. From its log::
 
     SIGNOFF OPEN psfp (not signed off): 23 passed; open: routing, antenna,
       drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels,
@@ -150,29 +151,42 @@ runs/signoff.csv. From their run folders::
 ======================================= ================== ==================
 figure                                  revision A         revision B
 ======================================= ================== ==================
-router's violations, sign-off           21,140             28,067
-DRC markers, kit's deck                 4,069 (npc.2: 0)   12,505 (npc.2: 0)
-LVS                                     447 shorts, 2,600  721 shorts, 3,167
+router's violations, sign-off           21,140             26,044
+DRC markers, kit's deck                 4,069 (npc.2: 0)   11,437 (npc.2: 0)
+LVS                                     447 shorts, 2,600  720 shorts, 3,244
                                         wires into SRAM    wires into SRAM
                                         inner met3         inner met3
-antenna                                 603 nets           660 nets
-setup at ss                             +0.297 ns          -1.248 ns, 33
+antenna                                 603 nets           651 nets
+setup at ss                             +0.297 ns          -1.236 ns, 33
                                                            endpoints
-hold                                    -0.009 ns (ff), 8  +0.031 ns (ff)
+hold                                    -0.009 ns (ff), 8  +0.033 ns (ff)
                                         endpoints
-slew and load pins at ss                75 and 13          91 and 19
+slew and load pins at ss                75 and 13          101 and 22
 clock pin slew at tt                    met                met
-static IR drop                          0.17% (3.12 mV)    0.19% (3.34 mV)
-power, testbench workload               148.1 mW           149.8 mW
+static IR drop                          0.17% (3.12 mV)    0.19% (3.35 mV)
+power, testbench workload               148.1 mW           149.9 mW
 ======================================= ================== ==================
 
 Revision A's setup is met for the first time in the frozen outline; in r13
 its worst path ran from the engine's verdict register to the gather. Its
 hold misses by 8.5 ps at 8 endpoints, each from a ``mac_data`` pin into a
 lane register. Those paths were not read further: a route left open gets no
-repair rounds, and r13's layout, with the older tree, met hold by 33 ps. Revision B's worst setup paths run from the request units to
-the meter table's read address, whose routed nets read slews up to 3.46 ns
-at ss. The own checks on these layouts:
+repair rounds, and r13's layout, with the older tree, met hold by 33 ps.
+Revision B's worst setup paths run from the request units to the meter
+table's read address, whose routed nets read slews up to 3.49 ns at ss.
+
+Revision B of the same commit was also built and signed off in the working
+build while other runs shared the machine. Its placement and global route
+were the same, but its detailed route, which stops on its 900 s limit, was
+not: 67,794 violations by the router's count against 61,034, and sign-off
+read 28,067 router violations, 12,505 DRC markers, 721 shorts, 660 antenna
+nets, setup -1.248 ns and 91 and 19 slew and load pins. Revision A's layout
+of 770e4e3, built twice with the machine loaded differently, gave the same
+figures both times. Until
+the route closes, revision B's routed figures depend on the machine's load.
+
+The own checks on these layouts, revision B's scan shift on the working
+build's layout, since the clone's had not finished when this was written:
 
 =============================== ========================== ==========================
 check                           revision A                 revision B

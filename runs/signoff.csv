@@ -23,11 +23,11 @@ psfp_revb,core_area_um2,4.05605e+06
 psfp_revb,die_area_um2,4.14597e+06
 psfp_revb,excepted_endpoints,5161
 psfp_revb,exceptions,14
-psfp_revb,hold_slack_ns,0.031144
+psfp_revb,hold_slack_ns,0.032715
 psfp_revb,max_delays_ns,13.333
 psfp_revb,period_ns,13.333
-psfp_revb,power_mw,149.823
-psfp_revb,setup_slack_ns,-1.24828
+psfp_revb,power_mw,149.885
+psfp_revb,setup_slack_ns,-1.23622
 psfp_revb,synth_cells,46479
 psfp_revb,timed_endpoints,50510
-psfp_revb,wire_length_um,4.78095e+06
+psfp_revb,wire_length_um,4.79384e+06
