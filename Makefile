@@ -27,6 +27,7 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make global-route  global route of the placed design, with its congestion report"
 	@echo "make check-route  fails while global route overflows"
+	@echo "make route-violations  the detailed router's violations by region, beside the cuts of route-report"
 	@echo "make crossings    nets across each SRAM row and column against the tracks there"
 	@echo "make pin-map      the pin table of doc/pin_map.rst from a layout (PIN_MAP_DEF)"
 	@echo "make early        sign-off constraint checks on the placed design"

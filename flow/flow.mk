@@ -17,7 +17,7 @@ FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) tools/place.mk $(FLOW_TOOL_HOOKS) $
   $(wildcard $(FLOW_SDC))
 
 .PHONY: floorplan pins pdn scan-swap global-place scan-stitch place global-route cts route finish views \
-	check-floorplan check-floorplan-bad check-route route-report crossings pin-map pin-map-bad early layout-picture routed-picture flow-clean FORCE
+	check-floorplan check-floorplan-bad check-route route-report route-violations crossings pin-map pin-map-bad early layout-picture routed-picture flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pins: $(FLOW_DIR)/2_pins.odb
@@ -158,6 +158,10 @@ ROUTE_CUTS = $(FLOW_PYTHON) scripts/route_cuts.py --settings $(FLOW_SETTINGS) --
 
 route-report: $(FLOW_DIR)/9_route_global.odb
 	$(ROUTE_CUTS) --map $(FLOW_DIR)/congestion.png --report $(FLOW_DIR)/route_cuts.txt
+
+# the same report with the detailed router's violations counted by region and 100 um tile
+route-violations: $(FLOW_DIR)/10_route_detail.odb
+	$(ROUTE_CUTS) --violations $(FLOW_DIR)/10_route_detail_drc.rpt --report $(FLOW_DIR)/route_violations.txt
 
 # the pin table of doc/pin_map.rst; it depends on no layout, so that naming a trial layout
 # rebuilds nothing

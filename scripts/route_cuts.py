@@ -237,21 +237,35 @@ def read_segments(path):
     return segments
 
 
-def read_congestion(path):
-    """Crowded gcells of the router's congestion report: direction, capacity, usage and box."""
+def read_entries(path, pattern):
+    """Matches of pattern in a report of the router's, one for each of its entries."""
     try:
         with open(path) as handle:
             text = handle.read()
     except OSError as error:
         raise InputError(f"{path}: {error.strerror}")
-    pattern = re.compile(r"violation type: (\w+) congestion.*?capacity:(\d+) usage:(\d+).*?"
-                         r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
-    found = []
-    for match in pattern.finditer(text):
-        direction, capacity, usage = match.group(1).lower(), int(match.group(2)), int(match.group(3))
-        found.append((direction, capacity, usage, *(float(match.group(index)) for index in range(4, 8))))
+    found = list(re.finditer(pattern, text))
     if text.count("violation type:") != len(found):
         raise InputError(f"{path}: {text.count('violation type:') - len(found)} entries could not be read")
+    return found
+
+
+def read_congestion(path):
+    """Crowded gcells of the router's congestion report: direction, capacity, usage and box."""
+    pattern = re.compile(r"violation type: (\w+) congestion.*?capacity:(\d+) usage:(\d+).*?"
+                         r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
+    return [(match.group(1).lower(), int(match.group(2)), int(match.group(3)),
+             *(float(match.group(index)) for index in range(4, 8))) for match in read_entries(path, pattern)]
+
+
+def read_violations(path):
+    """Violations of the detailed router's report: kind, layer and the middle of the box."""
+    pattern = re.compile(r"violation type: ([^\n]+)\n\s*srcs:[^\n]*\n\s*"
+                         r"bbox = \( *([\d.]+), ([\d.]+) *\) - \( *([\d.]+), ([\d.]+) *\) on Layer (\S+)")
+    found = []
+    for match in read_entries(path, pattern):
+        x0, y0, x1, y1 = (float(match.group(index)) for index in range(2, 6))
+        found.append((match.group(1).strip(), match.group(6), (x0 + x1) / 2, (y0 + y1) / 2))
     return found
 
 
@@ -461,6 +475,7 @@ def main():
     parser.add_argument("--show", type=int, default=6, help="unit pairs shown for each cut")
     parser.add_argument("--report", help="also write the report to this file")
     parser.add_argument("--max-overflow", type=int, help="fail above this many tracks over in the router's report")
+    parser.add_argument("--violations", help="the detailed router's violation report, counted by region and 100 um tile")
     args = parser.parse_args()
 
     try:
@@ -470,6 +485,7 @@ def main():
         layout = read_def(args.layout)
         segments = read_segments(args.segments)
         congested = read_congestion(args.congestion)
+        violations = read_violations(args.violations) if args.violations else None
         core = tuple(float(value) for value in settings["CORE_AREA"].split())
         rows = macro_rows(layout, masters)
         names = list(layers)
@@ -518,6 +534,23 @@ def main():
     lines += ["", "Crowded gcells of the router's report, by region and direction"]
     for (place, direction), tracks_over in sorted(over.items(), key=lambda item: -item[1]):
         lines.append(f"    {place:16s} {direction:10s} {count[(place, direction)]:6d} gcells {tracks_over:7d} tracks over")
+
+    if violations is not None:
+        by_region = Counter()
+        kinds = Counter()
+        tiles = Counter()
+        for kind, layer, x, y in violations:
+            place = next((name for name, parts in found.items()
+                          if any(part[0] <= x <= part[2] and part[1] <= y <= part[3] for part in parts)), "over an SRAM")
+            by_region[place] += 1
+            kinds[(kind, layer)] += 1
+            tiles[(int(x // 100) * 100, int(y // 100) * 100, place)] += 1
+        lines += ["", f"Violations of the detailed route, {len(violations)} in all, by region"]
+        lines += [f"    {place:16s} {number:7d}" for place, number in by_region.most_common()]
+        lines += ["by kind and layer"]
+        lines += [f"    {kind:16s} {layer:6s} {number:7d}" for (kind, layer), number in kinds.most_common(8)]
+        lines += ["100 um tiles with the most, by their lower left corner"]
+        lines += [f"    x {x:5d} y {y:5d} {place:16s} {number:7d}" for (x, y, place), number in tiles.most_common(12)]
 
     if args.map:
         gcell, crowded, free = congestion_map(args.map, layout.die, rows, segments, layers, signal_layers, adjustments,
