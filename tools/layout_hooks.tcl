@@ -7,3 +7,7 @@ proc flow_estimate_rules {rules} {
 proc flow_net_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+proc flow_repair_hold_missed {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
