@@ -15,6 +15,10 @@ close $settings
 # layout tool offers; tools/ supplies them where the tool has them, and they do nothing elsewhere.
 proc flow_estimate_rules {rules} {}
 proc flow_net_layers {layers nets} {}
+# hold repair that pads only the ends under the margin, where the tool can leave the others as they are
+proc flow_repair_hold_missed {margin} {
+  repair_timing -hold -hold_margin $margin
+}
 if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
   source $::env(FLOW_TOOL_HOOKS)
 }
@@ -66,6 +70,34 @@ proc port_buffers {block} {
     }
   }
   return $buffers
+}
+
+# Runs a repair with the cells that it leaves as they were locked, so that only the new and resized
+# ones are legalized, and routes the nets that changed globally again.
+proc repair_in_place {repairs} {
+  set block [ord::get_db_block]
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  global_route -start_incremental
+  uplevel #0 $repairs
+  set locked {}
+  dict for {name master} $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
 }
 
 proc save_stage {} {

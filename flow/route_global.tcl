@@ -9,15 +9,24 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # Congestion is accepted so that the reports exist, and check-route judges it.
 set tool_args [expr {[info exists ::env(GLOBAL_ROUTE_TOOL_ARGS)] ? $::env(GLOBAL_ROUTE_TOOL_ARGS) : ""}]
 global_route -verbose -allow_congestion -congestion_report_file $::env(FLOW_OUTPUT)_congestion.rpt {*}$tool_args
-write_global_route_segments $::env(FLOW_OUTPUT).segments
 
 # SRAM input pins carry no antenna values, so the diodes here cover the cell inputs only
 # diodes alone, since repeaters put in here are never sized for the wires that follow
 repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas
 
+# Hold is repaired once more on the global routes, where the clock wires are nearer to what the
+# router makes than on the placement. On the placement estimate the mac_ inputs into the lane
+# registers met hold by the 0.05 ns margin, and sign-off read 8.5 ps short of it on the routed
+# layout of runs/r14; the global routes read 4 ps. The repair follows the diodes, whose loads it
+# times. Only the ends under the margin are padded.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+estimate_parasitics -global_routing
+report_worst_slack -min
+repair_in_place {flow_repair_hold_missed $::env(ROUTE_HOLD_MARGIN)}
+write_global_route_segments $::env(FLOW_OUTPUT).segments
+
 estimate_parasitics -global_routing
 report_wire_length -summary -global_route
 report_worst_slack -max

@@ -22,33 +22,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Slew, load and slack are repaired on the extracted wires. Cells that keep their size are locked
-# while the new and resized ones are legalized, and the routes of the nets that changed are made
-# again.
+# Slew, load and slack are repaired on the extracted wires, and the routes of the nets that changed
+# are made again.
 proc repair_routed {repairs} {
-  set block [ord::get_db_block]
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set placed [$inst getName] [[$inst getMaster] getName]
-    }
-  }
-  global_route -start_incremental
-  uplevel #0 $repairs
-  set locked {}
-  dict for {name master} $placed {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  global_route -end_incremental
+  repair_in_place $repairs
   route_in_detail
 }
 

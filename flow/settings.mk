@@ -128,6 +128,9 @@ SETUP_MARGIN = 0.1
 SLEW_MARGIN = 20
 CAP_MARGIN = 20
 HOLD_MARGIN = 0.05
+# hold margin of the repair on the global routes, whose estimate read 12 ps above sign-off's
+# extraction at the lane inputs in runs/r14
+ROUTE_HOLD_MARGIN = 0.03
 
 # routing
 ANTENNA_ROUNDS = 3
