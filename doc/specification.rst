@@ -335,14 +335,16 @@ the die's middle and reaches 150 um into C2 and C3, and the out pins lie
 within 300 um of the middle, so that each port's read data meets the bit
 slices near the middle rather than along the whole strip.
 
-This floorplan does not route. Its global route overflows by 7,959 tracks,
-of which 4,770 are 171 nets taken across the SRAMs, and the cuts beside the
-table row are crossed by 490 and 601 nets of their 682 tracks. The lane
-fences fill the west strip to 60.4% and the engine the table row to 56.1%.
-The study, with the floorplans tried and why each changed, is in run records
-r08 and r10. The outline of the first layouts was 1672 x 2675.2 um with a
-west strip of 140 um, a gap of 44.8 um, write channels of 128.6 um and read
-channels of 66.5 um, and it routed clean at 34.8% utilization.
+This floorplan does not route. On revision A's layouts of run records r14
+and r15 the global route overflows by 9,256 tracks, and the detailed router
+ends with 19,700 to 21,300 violations, 44 to 49% of them in C3, where the
+engine region spreads the engine and the request units along the channel,
+between the meter table's write port and the read sides of ports 4 and 5.
+The lane fences fill the west strip to 64.5% and the engine the table row to
+58.4%. The study, with the floorplans tried and why each changed, is in run
+records r08, r10 and r15. The outline of the first layouts was 1672 x 2675.2
+um with a west strip of 140 um, a gap of 44.8 um, write channels of 128.6 um
+and read channels of 66.5 um, and it routed clean at 34.8% utilization.
 
 SRAM top edges sit 0.8 um above a multiple of 6.9 um, a grid that routes into
 their top pins, and each SRAM has a 6 um keep-out. The channel heights are a

@@ -76,6 +76,30 @@ r14 long detailed route of  detailed route (v)   not read  not read   not read 9
 r13 layout c, revision A                                                                              run
 r14 C3 taller by 6.9 um,    global route         not read  not read   not read 11,690 tracks          not   not read
 revision A                                                                                            run
+r15 base, revision A, flow  GDS, slack (w)       +0.519    not read   +0.039   9,256 tracks (x)       not   563,988 um2
+of 7bbc3fe, working build                                                                             run
+r15 t50, table row capped   global route         -0.45 (c) -1.07      not read 10,304 tracks          not   not read
+at 50%                                                                                                run
+r15 w90, west strip 90.2 um global route         -2.55 (c) -25.10     not read 10,231 tracks          not   not read
+                                                                                                      run
+r15 d1, w90 and table row   global route         -1.23 (c) -12.53     not read 11,095 tracks          not   not read
+capped at 70%                                                                                         run
+r15 d2, d1 and west strip   global route         -1.02 (c) -15.09     not read 18,550 tracks          not   not read
+capped at 60%                                                                                         run
+r15 mirA, meter table       GDS, slack (w)       -0.134    not read   +0.032   10,098 tracks (x)      not   566,239 um2
+mirrored, revision A                                                                                  run
+r15 mirB, meter table       GDS, slack (w)       -0.609    not read   +0.035   19,623 tracks (x)      not   626,367 um2
+mirrored, revision B                                                                                  run
+r15 mc2, merge units in the global route         -1.61 (c) -55.58     not read 23,789 tracks          not   not read
+write channels                                                                                        run
+r15 ch1, mirA, C3 taller    GDS (y)              -0.71 (c) -5.17      not read 9,636 tracks           not   not read
+by 6.9 um                                                                                             run
+r15 ch2, mirA, C3 and C4    GDS (y)              -1.22 (c) -30.55     not read 10,502 tracks (x)      not   563,200 um2
+taller by 6.9 um                                                                                      run
+r15 ch1n, ch1 without the   global route         -0.94 (c) -37.78     not read 11,206 tracks          not   not read
+mirror                                                                                                run
+r15 ch2n, ch2 without the   global route         -1.32 (c) -20.63     not read 15,904 tracks          not   not read
+mirror                                                                                                run
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -119,3 +143,9 @@ other runs: same placement and global route, another detailed route
 (runs/r14). (v) layout c's global route routed again with a 5,400 s limit
 at 8 threads; the router ended its own passes after 502 s with 20,266
 violations.
+(w) sign-off's slack and electrical checks alone (``--only
+slack,electrical``), in the working build; TNS was not read. (x) the
+router's own count after its 900 s limit, or earlier where it ended its own
+passes: 21,296 (base), 17,072 (mirA), 58,569 (mirB), 20,722 (ch2). (y) no
+sign-off run; ch1's detailed route ended with 122,619 violations. The r15
+rows are in run record r15.
