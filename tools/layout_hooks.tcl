@@ -11,3 +11,7 @@ proc flow_net_layers {layers nets} {
 proc flow_repair_hold_missed {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+proc flow_detailed_route {args} {
+  detailed_route {*}$args -spread_off_track
+}
