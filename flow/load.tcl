@@ -19,6 +19,10 @@ proc flow_net_layers {layers nets} {}
 proc flow_repair_hold_missed {margin} {
   repair_timing -hold -hold_margin $margin
 }
+# detailed routing, where the tool can also lay wires between the tracks
+proc flow_detailed_route {args} {
+  detailed_route {*}$args
+}
 if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
   source $::env(FLOW_TOOL_HOOKS)
 }
@@ -108,10 +112,23 @@ proc save_stage {} {
 # Detailed routing, then rounds of diodes and routing again where long wires break an antenna rule,
 # which they do more often than the global route foretold. The router cures antennas with metal
 # bridges alone, because the repeaters that it would add are never sized (antbuf14714 drove a slew
-# of 4.5 ns).
-proc route_in_detail {} {
-  detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
+# of 4.5 ns). The router ends a call when its new starts stop gaining, and a further call goes on
+# from the wires that it left, so it is called again while the count falls, up to ROUTE_CALLS.
+proc route_call {} {
+  flow_detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
     -bridge_antennas
+}
+
+proc route_in_detail {} {
+  route_call
+  for {set call 2} {$call <= $::env(ROUTE_CALLS) && [detailed_route_num_drvs] > 0} {incr call} {
+    set before [detailed_route_num_drvs]
+    route_call
+    puts "route call $call: $before violations before, [detailed_route_num_drvs] after"
+    if {[detailed_route_num_drvs] >= $before} {
+      break
+    }
+  }
   for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     # A route far from closing is left as it stands, because each further pass of the router takes
     # its whole time limit and closes nothing.
@@ -125,7 +142,6 @@ proc route_in_detail {} {
       break
     }
     repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
-      -bridge_antennas
+    route_call
   }
 }

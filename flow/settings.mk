@@ -136,6 +136,8 @@ ROUTE_HOLD_MARGIN = 0.03
 ANTENNA_ROUNDS = 3
 ANTENNA_MARGIN = 30
 ROUTE_TIME_LIMIT = 900
+# calls of the detailed router while its count falls
+ROUTE_CALLS = 4
 ELECTRICAL_ROUNDS = 4
 # a route left with more violations than this gets no antenna or repair rounds
 ROUTE_OPEN_LIMIT = 1000
