@@ -100,6 +100,12 @@ r15 ch1n, ch1 without the   global route         -0.94 (c) -37.78     not read 1
 mirror                                                                                                run
 r15 ch2n, ch2 without the   global route         -1.32 (c) -20.63     not read 15,904 tracks          not   not read
 mirror                                                                                                run
+r15 sp1, base routed        GDS, partial (z)     +0.450    not read   +0.041   9,256 tracks (x)       680   563,988 um2
+between the tracks
+r15 sp2, sp1 with the meter GDS (y)              -1.26 (c) -6.47      not read 10,098 tracks (x)      not   566,239 um2
+table mirrored                                                                                        run
+r15 sp3, sp1 with a screen  GDS, slack (w)       -1.680    not read   +0.049   7,548 tracks (x)       not   562,052 um2
+over C3                                                                                               run
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -146,6 +152,9 @@ violations.
 (w) sign-off's slack and electrical checks alone (``--only
 slack,electrical``), in the working build; TNS was not read. (x) the
 router's own count after its 900 s limit, or earlier where it ended its own
-passes: 21,296 (base), 17,072 (mirA), 58,569 (mirB), 20,722 (ch2). (y) no
-sign-off run; ch1's detailed route ended with 122,619 violations. The r15
+passes: 21,296 (base), 17,072 (mirA), 58,569 (mirB), 20,722 (ch2), and
+after four calls between the tracks 2,797 (sp1), 1,983 (sp2), 1,003 (sp3).
+(y) no sign-off run; ch1's detailed route ended with 122,619 violations.
+(z) sign-off's routing, DRC, LVS, antenna, slack and electrical checks
+alone. The r15
 rows are in run record r15.

@@ -142,11 +142,61 @@ ch1n, ch2n   ch1 and ch2 without the mirror              11,206,  stopped
   lower the overflow, and one detailed route of ch1 ended with 122,619
   violations from a global route of 9,636 tracks.
 
+Routing between the tracks
+--------------------------
+
+The layout tool's router can lay wires between the tracks, where the
+spacing rules leave room, and then gives the upper layers more tracks.
+Routed so from the global route of the base layout, its first call ended its
+own passes after 507 s with 5,191 violations, 12.1% of the wire off the
+tracks; a second call from those wires left 3,721. The flow now calls the
+router up to four times while its count falls (commits ae8e1c6 and e771356).
+
+========== ============================================ ======== ========================== =========================
+trial      change                                       overflow router's violations        read
+                                                        (tracks) after each call
+========== ============================================ ======== ========================== =========================
+sp1        base, routed between the tracks, four calls  9,256    5,191, 3,721, 3,058, 2,797 C3 1,621; sign-off below
+sp2        sp1 with the meter table mirrored            10,098   5,497, 3,514, 2,768, 1,983
+sp3        sp1 with a screen of 30% density over C3     7,548    5,536, 3,416, 2,101, 1,003 sign-off setup -1.680 ns
+           from x 780 to 1120, before the meter                                             (port 5's merge unit to
+           table's write port                                                               its buffer), hold +0.049
+                                                                                            ns
+========== ============================================ ======== ========================== =========================
+
+Sign-off's routing, DRC, LVS, antenna, slack and electrical checks on
+sp1's layout (``--only``), against the whole run of t4 in r14:
+
+========================= ===================== =====================
+check                     sp1                   t4 (r14)
+========================= ===================== =====================
+DRC markers, kit's deck   680                   4,069
+LVS                       381 shorts, 104 wires 447 shorts, 2,600
+                          on the SRAMs' inner   wires into the SRAMs'
+                          met4                  inner met3
+antenna                   618 nets              603 nets
+setup at ss, hold at ff   +0.450, +0.041 ns     +0.297, -0.009 ns
+slew and load pins at ss  83 and 15             75 and 13
+========================= ===================== =====================
+
+sp3's four calls left 1,003 violations, three over the limit under which
+the flow runs its antenna and repair rounds, but its setup at ss misses by
+1.680 ns at 22 ends, on paths that the screen pushed apart, and a route left
+open gets no repair of them. A further call of the router on sp3's routes
+was stopped when the disk filled (below) and was not run again. Neither the
+mirror nor the screen is kept.
+
+The DRC markers are the same rules as before, spacing on met1 to met4, mcon
+spacing and holes (m1.2 281, m4.2 198, m3.2 99, m2.2 87), at the router's
+violations; the wires between the tracks add no rule of their own. With
+more than 1,000 violations left the route still gets no antenna or repair
+rounds, so the antenna and electrical counts stand where they were.
+
 Status
 ------
 
-The route stays open. Its violations sit in the channels beside the table
-row, where the engine region spreads the engine and the request units over
+The route stays open, with 2,797 violations on revision A where it had
+about 20,000. Its violations sit in the channels beside the table row, where the engine region spreads the engine and the request units over
 the length of C2 and C3 beside the tables' pins, and at the west ends of the
 write channels, where the merge units meet the write pins of the west
 column. This is the fourth set of floorplan trials in the frozen outline
