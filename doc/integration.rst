@@ -10,8 +10,8 @@ south edge. Nothing connects on the north edge. The die is 1610.36 x
 revisions, with every pin.
 
 The floorplan inside that outline does not route clean: its global route
-overflows (run record r10), and the routed layout of run record r11 keeps
-the router's violations. The edge, layer and position of every pin are
+overflows (run records r10 and r15), and the routed layouts of run record
+r15 keep the router's violations. The edge, layer and position of every pin are
 those of the layout of commit 5829aa4, which revision B copies pin for pin,
 and they stay as they are. Every figure that is measured on a layout names
 its run record. Figures from run record r07 were taken in the first, larger
@@ -89,20 +89,20 @@ The block's own trees have an insertion delay of at most 3.5 ns and a skew
 within 0.7 ns by the specification, and the MAC and buffer-writer trees are
 balanced to the insertion delay at the clock pins. Insertion delay is the
 late arrival from the clock pin at each register and SRAM clock pin,
-derates included. Run record r14 measured on the routed layouts of commit
-e34511e, whose routes are left open with the router's violations:
+derates included. Run record r15 measured on the routed layouts of commit
+e771356, whose routes are left open with the router's violations:
 
 ======== ======== ======== ============= =========== ========
 clock    revision corner   earliest (ns) latest (ns) skew (ns)
 ======== ======== ======== ============= =========== ========
-clk_core A        ss       2.921         3.397       0.476
-clk_core A        ff       1.110         1.381       0.271
-clk_reg  A        ss       3.151         3.326       0.175
-clk_reg  A        ff       1.227         1.320       0.093
-clk_core B        ss       2.858         3.361       0.503
-clk_core B        ff       1.076         1.327       0.251
-clk_reg  B        ss       2.846         3.042       0.195
-clk_reg  B        ff       1.105         1.178       0.073
+clk_core A        ss       2.921         3.389       0.468
+clk_core A        ff       1.113         1.367       0.254
+clk_reg  A        ss       3.077         3.245       0.168
+clk_reg  A        ff       1.207         1.266       0.059
+clk_core B        ss       2.882         3.387       0.505
+clk_core B        ff       1.084         1.353       0.269
+clk_reg  B        ss       2.878         3.071       0.192
+clk_reg  B        ff       1.115         1.190       0.075
 ======== ======== ======== ============= =========== ========
 
 Every tree meets both limits in both revisions. These figures will move
@@ -301,7 +301,7 @@ view                         contents and what it rests on
 
 The SRAMs have a typical-corner timing view only (1.8 V, 25 C), which both
 models and every sign-off corner use with a derate of 10%. Every timing
-figure on a path through an SRAM is therefore an estimate. Run record r14
+figure on a path through an SRAM is therefore an estimate. Run record r15
 made every view of both revisions from their routed layouts, whose routes
 are left open with the router's violations, so the views describe a layout
 that does not pass DRC or LVS, and the design is not signed off. The clock

@@ -106,6 +106,12 @@ r15 sp2, sp1 with the meter GDS (y)              -1.26 (c) -6.47      not read 1
 table mirrored                                                                                        run
 r15 sp3, sp1 with a screen  GDS, slack (w)       -1.680    not read   +0.049   7,548 tracks (x)       not   562,052 um2
 over C3                                                                                               run
+r15 revision A, make        GDS, sign-off (aa)   +0.519    not read   +0.039   9,256 tracks           4,434 563,988 um2
+signoff, clean, f0834e7
+r15 revision A, clean       GDS, sign-off (bb)   +0.450    not read   +0.041   9,256 tracks (x)       680   563,988 um2
+clone of e771356
+r15 revision B, clean       GDS, sign-off (bb)   -1.626    not read   +0.044   22,487 tracks (x)      6,924 623,676 um2
+clone of e771356
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -156,5 +162,9 @@ passes: 21,296 (base), 17,072 (mirA), 58,569 (mirB), 20,722 (ch2), and
 after four calls between the tracks 2,797 (sp1), 1,983 (sp2), 1,003 (sp3).
 (y) no sign-off run; ch1's detailed route ended with 122,619 violations.
 (z) sign-off's routing, DRC, LVS, antenna, slack and electrical checks
-alone. The r15
+alone. (aa) ``make signoff`` in a clean clone of f0834e7, stopped after
+revision A's own checks. (bb) the steps of
+``make signoff`` in a clean clone of e771356, revision B beside revision
+A, with ``--record``; the router's own count after four calls was 2,797 (A)
+and 39,299 (B), sign-off's 3,919 and 22,459. The r15
 rows are in run record r15.

@@ -192,13 +192,83 @@ violations; the wires between the tracks add no rule of their own. With
 more than 1,000 violations left the route still gets no antenna or repair
 rounds, so the antenna and electrical counts stand where they were.
 
+Sign-off
+--------
+
+A clean clone of f0834e7 (the hold repair, before the routing between the
+tracks) ran ``make signoff SIGNOFF_RUN_ARGS=--record``. Its revision A run
+read, from its log::
+
+    SIGNOFF OPEN psfp (not signed off): 24 passed; open: routing, antenna,
+      drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.51914 hold_slack_ns=0.038541 ...
+
+so the slack row stays closed from committed files. On its route, left
+as one call on the tracks, it read 4,434 DRC markers, 592 antenna nets, and
+437 shorts and 1,848 wires on the SRAMs' inner met3. Its layout, clock-tree
+and four-state checks ran too (region density failed as before, the others
+passed); the clone was stopped in its scan shift, before revision B, once
+the routing between the tracks was committed.
+
+A clean clone of e771356 then ran the steps of ``make signoff``, with
+revision B's run and checks beside revision A's rather than after them,
+and ``--record``. The first sign-off runs of that clone stopped when the
+machine's disk filled with the trial layouts; those were deleted and both
+runs made again from the same views. From the logs::
+
+    SIGNOFF OPEN psfp (not signed off): 24 passed; open: routing, antenna,
+      drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN psfp_revb (not signed off): 24 passed; open: routing,
+      antenna, drc, lvs, slack, electrical; not applicable: rebuilt, levels,
+      faults, record
+
+======================================= ====================== ======================
+figure                                  revision A             revision B
+======================================= ====================== ======================
+router's violations, own count          2,797 (four calls)     39,299 (four calls)
+router's violations, sign-off           3,919                  22,459
+DRC markers, kit's deck                 680                    6,924 (m1.2 2,924, m3.2
+                                                               1,809, m2.2 1,247; m4.1
+                                                               8, via.1a_b 4, via.2 2)
+LVS                                     381 shorts, 104 wires  517 shorts, 558 wires
+                                        on SRAM inner met4     on SRAM inner met4
+antenna                                 618 nets               692 nets
+setup at ss                             +0.450 ns              -1.626 ns, 58 endpoints
+hold                                    +0.041 ns (ff)         +0.044 ns (ff)
+shift-mode setup at ss                  +6.02 ns               +4.93 ns
+slew and load pins at ss                83 and 15              152 and 36
+clock pin slew at tt                    137.6 ps               137.6 ps
+static IR drop                          0.17% (3.14 mV)        0.19% (3.37 mV)
+power, testbench workload               148.3 mW               150.1 mW
+utilization                             43.2% (563,988 um2)    47.8% (623,676 um2)
+======================================= ====================== ======================
+
+Revision B's router gave up each call after one round ("this layout does
+not close"), so its four calls took 792 s; its worst setup paths still run
+from the request units into the meter table's read address (3.62 ns of slew
+at ``addr1[5]``).
+
+The own checks on these layouts: clock trees pass at ss and ff in both
+modes (clk_core 3.389 / 0.468 ns and clk_reg 3.245 / 0.168 ns at ss for
+revision A; 3.387 / 0.505 ns and 3.071 / 0.192 ns for revision B), the
+four-state reset passes in both, the scan shift passes through all eight
+chains of both netlists with no mismatch, and the layout check fails on region
+density alone (west strip 64.5% and table row 58.4% for A; west strip
+67.6%, C2 58.7%, C3 66.1% and table row 76.4% for B).
+
 Status
 ------
 
-The route stays open, with 2,797 violations on revision A where it had
-about 20,000. Its violations sit in the channels beside the table row, where the engine region spreads the engine and the request units over
+The route stays open, with 2,797 violations on revision A by the router's
+count where it had about 20,000. They sit in the channels beside the table
+row, where the engine region spreads the engine and the request units over
 the length of C2 and C3 beside the tables' pins, and at the west ends of the
 write channels, where the merge units meet the write pins of the west
 column. This is the fourth set of floorplan trials in the frozen outline
 (r08, r10, r14, this record) that does not close it. Revision A's slack is
 closed.
+
+Not yet tried: a screen over C3 (sp3) brought the count to 1,003, within
+reach of the limit under which the flow runs its antenna and repair
+rounds, which would also repair the setup paths that the screen lengthened;
+those rounds each route again, so a layout would take well over an hour.

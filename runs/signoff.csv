@@ -2,32 +2,32 @@ name,figure,value
 psfp,bench_express_latency_cycles,8
 psfp,bench_frames_per_us,11.905
 psfp,bench_verdict_latency_cycles,13
-psfp,cell_area_um2,563799
+psfp,cell_area_um2,563988
 psfp,core_area_um2,4.05605e+06
 psfp,die_area_um2,4.14597e+06
 psfp,excepted_endpoints,4065
 psfp,exceptions,14
-psfp,hold_slack_ns,-0.008501
+psfp,hold_slack_ns,0.041398
 psfp,max_delays_ns,13.333
 psfp,period_ns,13.333
-psfp,power_mw,148.124
-psfp,setup_slack_ns,0.297421
+psfp,power_mw,148.298
+psfp,setup_slack_ns,0.449701
 psfp,synth_cells,42529
 psfp,timed_endpoints,45243
-psfp,wire_length_um,4.48309e+06
+psfp,wire_length_um,4.49096e+06
 psfp_revb,bench_express_latency_cycles,8
 psfp_revb,bench_frames_per_us,11.905
 psfp_revb,bench_verdict_latency_cycles,13
-psfp_revb,cell_area_um2,623475
+psfp_revb,cell_area_um2,623676
 psfp_revb,core_area_um2,4.05605e+06
 psfp_revb,die_area_um2,4.14597e+06
 psfp_revb,excepted_endpoints,5161
 psfp_revb,exceptions,14
-psfp_revb,hold_slack_ns,0.032715
+psfp_revb,hold_slack_ns,0.044091
 psfp_revb,max_delays_ns,13.333
 psfp_revb,period_ns,13.333
-psfp_revb,power_mw,149.885
-psfp_revb,setup_slack_ns,-1.23622
+psfp_revb,power_mw,150.06
+psfp_revb,setup_slack_ns,-1.62624
 psfp_revb,synth_cells,46479
 psfp_revb,timed_endpoints,50510
-psfp_revb,wire_length_um,4.79384e+06
+psfp_revb,wire_length_um,4.81037e+06
