@@ -215,5 +215,5 @@ over the bar.
 The routed layout of revision A from the clean clone
 (``make routed-picture``):
 
-.. image:: psfp_routed.png
+.. image:: r14_routed.png
    :width: 300

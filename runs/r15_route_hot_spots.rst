@@ -243,6 +243,11 @@ power, testbench workload               148.3 mW               150.1 mW
 utilization                             43.2% (563,988 um2)    47.8% (623,676 um2)
 ======================================= ====================== ======================
 
+Revision A's routed layout of this clone, from ``make routed-picture``:
+
+.. image:: psfp_routed.png
+   :width: 300
+
 Revision B's router gave up each call after one round ("this layout does
 not close"), so its four calls took 792 s; its worst setup paths still run
 from the request units into the meter table's read address (3.62 ns of slew
