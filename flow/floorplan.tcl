@@ -73,6 +73,9 @@ set channel_heights $::env(CHANNEL_HEIGHTS)
 if {[llength $channel_heights] != [llength $row_order] + 1 || [lsort [lmap r $row_order {string cat $r}]] ne {0 1 2 3 T}} {
   error "ROW_ORDER needs rows 0 to 3 and T, and CHANNEL_HEIGHTS one channel more"
 }
+# METER_TABLE_FLIP turns the meter table about its vertical axis, which takes its write port from the
+# west end of its foot to the east end.
+set meter_orient [expr {!$::env(METER_TABLE_FLIP) ? $read_north : ($read_north eq "R0" ? "MY" : "R180")}]
 set placements {}
 set row_top [expr {$core_y0 + [lindex $channel_heights end]}]
 set row_tops [dict create]
@@ -84,7 +87,7 @@ for {set index [expr {[llength $row_order] - 1}]} {$index >= 0} {incr index -1} 
   if {$row eq "T"} {
     set table_top $row_top
     lappend placements [list $filter_table $west_x [expr {$row_top - $filter_height}] $read_north] \
-      [list $meter_table $east_x [expr {$row_top - $meter_height}] $read_north]
+      [list $meter_table $east_x [expr {$row_top - $meter_height}] $meter_orient]
   } else {
     set orient [expr {$row % 2 == 0 ? $read_north : $read_south}]
     lappend placements [list [dict get $buffers [expr {2 * $row}]] $west_x [expr {$row_top - $buffer_height}] $orient]
@@ -272,6 +275,13 @@ for {set index 0} {$index < [llength $channels]} {incr index} {
     create_blockage -region [list $reach $channel_bottom $east_edge $channel_top] -max_density $::env(READ_CHANNEL_DENSITY)
     puts [format "read channel %.2f-%.2f capped at %s%%" $channel_bottom $channel_top $::env(READ_CHANNEL_DENSITY)]
   }
+}
+
+# Screens cap the placement density in the boxes of PLACE_SCREENS (x0 y0 x1 y1 percent each), to
+# leave tracks for the wires that pass there.
+foreach {x0 y0 x1 y1 density} $::env(PLACE_SCREENS) {
+  create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density
+  puts [format "screen %.2f %.2f %.2f %.2f capped at %s%%" $x0 $y0 $x1 $y1 $density]
 }
 
 proc guide_region {block name boxes regions} {

@@ -23,6 +23,8 @@ MAX_ROUTING_LAYER = met4
 BUFFER_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
 FILTER_TABLE_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
 METER_TABLE_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
+# 1 turns the meter table about its vertical axis (write port at the east end of its foot)
+METER_TABLE_FLIP = 0
 WEST_STRIP = 75
 WEST_REACH = 280
 EAST_STRIP = 110
@@ -38,6 +40,8 @@ ENGINE_READ_BAND = 14
 GATHER_SPAN = 1000
 EAST_REACH = 150
 READ_CHANNEL_DENSITY = 25
+# boxes of capped density, x0 y0 x1 y1 percent each; none in the committed floorplan
+PLACE_SCREENS =
 MOUTH_BLOCKAGE = 30
 # SRAM top edges sit 0.8 um above the router's 6.9 um grid, an offset known to route into their
 # top pins.
