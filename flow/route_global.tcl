@@ -15,13 +15,21 @@ global_route -verbose -allow_congestion -congestion_report_file $::env(FLOW_OUTP
 repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas
 
+# Setup is repaired on the global routes where they miss by more than ROUTE_SETUP_MARGIN. The
+# estimate on the global routes reads about 0.9 ns below sign-off's extraction of the routed layout
+# (-0.44 against +0.45 ns in runs/r15), so a negative margin leaves the paths that the router will
+# meet as they are, and takes on only those that a screen or a detour has pushed far apart.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_in_place {repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)}
+
 # Hold is repaired once more on the global routes, where the clock wires are nearer to what the
 # router makes than on the placement. On the placement estimate the mac_ inputs into the lane
 # registers met hold by the 0.05 ns margin, and sign-off read 8.5 ps short of it on the routed
 # layout of runs/r14; the global routes read 4 ps. The repair follows the diodes, whose loads it
 # times. Only the ends under the margin are padded.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 report_worst_slack -min
 repair_in_place {flow_repair_hold_missed $::env(ROUTE_HOLD_MARGIN)}

@@ -40,8 +40,10 @@ ENGINE_READ_BAND = 14
 GATHER_SPAN = 1000
 EAST_REACH = 150
 READ_CHANNEL_DENSITY = 25
-# boxes of capped density, x0 y0 x1 y1 percent each; none in the committed floorplan
-PLACE_SCREENS =
+# boxes of capped density, x0 y0 x1 y1 percent each. C3 under the meter table's write port, from
+# the foot of row 2 to the table's foot and from the column gap to the end of the write data pins,
+# held 1,621 of the router's 2,797 violations on the layout of runs/r15 (runs/r16).
+PLACE_SCREENS = 780 980.6 1120 1074.66 30
 MOUTH_BLOCKAGE = 30
 # SRAM top edges sit 0.8 um above the router's 6.9 um grid, an offset known to route into their
 # top pins.
@@ -135,11 +137,15 @@ HOLD_MARGIN = 0.05
 # hold margin of the repair on the global routes, whose estimate read 12 ps above sign-off's
 # extraction at the lane inputs in runs/r14
 ROUTE_HOLD_MARGIN = 0.03
+# setup slack on the global routes under which setup is repaired there (see flow/route_global.tcl)
+ROUTE_SETUP_MARGIN = -0.5
 
 # routing
 ANTENNA_ROUNDS = 3
 ANTENNA_MARGIN = 30
-ROUTE_TIME_LIMIT = 900
+# a call that is still gaining may run past 900 s: one such call went from 4,596 violations to 64
+# in 1,076 s (runs/r16)
+ROUTE_TIME_LIMIT = 3600
 # calls of the detailed router while its count falls
 ROUTE_CALLS = 4
 ELECTRICAL_ROUNDS = 4
