@@ -23,10 +23,23 @@ report_worst_slack -min
 report_tns
 
 # Slew, load and slack are repaired on the extracted wires, and the routes of the nets that changed
-# are made again.
+# are made again by calls of the router while its count falls. Antenna rounds follow once, after the
+# last repair, because each costs a further call of the router (on the layout of runs/r16 the first
+# repair round's two calls took 1,046 s, and its first antenna round found 109 nets).
+proc route_changed {} {
+  route_call
+  for {set call 2} {$call <= $::env(ROUTE_CALLS) && [detailed_route_num_drvs] > 0} {incr call} {
+    set before [detailed_route_num_drvs]
+    route_call
+    puts "route call $call: $before violations before, [detailed_route_num_drvs] after"
+    if {[detailed_route_num_drvs] >= $before} {
+      break
+    }
+  }
+}
 proc repair_routed {repairs} {
   repair_in_place $repairs
-  route_in_detail
+  route_changed
 }
 
 # A route that the router left far from closing is not repaired, because every repair round routes
@@ -49,18 +62,32 @@ if {!$route_open} {
 }
 
 # Nets that this repair buffered can come out of the router longer than their estimate, so design
-# rules are repaired again on the routes as they came out, until the extraction shows none broken.
+# rules are repaired again on the routes as they came out, until the extraction shows none broken or
+# a round no longer lowers their count.
+set last_faults -1
 for {set round 1} {$round <= $::env(ELECTRICAL_ROUNDS) && !$route_open} {incr round} {
   time_extracted $::env(FLOW_OUTPUT)
   set faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "electrical round $round: $faults slew and load faults"
-  if {$faults == 0} {
+  if {$faults == 0 || ($last_faults >= 0 && $faults >= $last_faults)} {
     break
   }
+  set last_faults $faults
   repair_routed {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
   }
+}
+
+# diodes where the repaired nets break an antenna rule, each round routed again
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && !$route_open} {incr round} {
+  set violations [check_antennas]
+  puts "antenna round $round after the repairs: $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
+  route_changed
 }
 check_antennas
 
