@@ -16,7 +16,7 @@ FLOW_MACRO_LEFS = $(foreach lef,$(MACRO_LEFS),$(FLOW_DIR)/lef/$(notdir $(lef)))
 FLOW_COMMON = flow/load.tcl $(FLOW_SETTINGS) tools/place.mk $(FLOW_TOOL_HOOKS) $(FLOW_MACRO_LIBS) $(FLOW_SC_LEF) $(FLOW_MACRO_LEFS) \
   $(wildcard $(FLOW_SDC))
 
-.PHONY: floorplan pins pdn scan-swap global-place scan-stitch place global-route cts route finish views \
+.PHONY: floorplan pins pdn scan-swap global-place scan-stitch place global-route cts route eco finish views \
 	check-floorplan check-floorplan-bad check-route route-report route-violations crossings pin-map pin-map-bad early layout-picture routed-picture flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -29,6 +29,7 @@ place: $(FLOW_DIR)/7_detail_place.odb
 global-route: $(FLOW_DIR)/9_route_global.odb
 cts: $(FLOW_DIR)/8_clock_tree.odb
 route: $(FLOW_DIR)/11_route_repair.odb
+eco: $(FLOW_DIR)/11_route_eco.odb
 finish: $(FLOW_DIR)/12_finish.odb
 
 # The SRAM views limit address and mask slew to 0.04 ns, which no cell meets and which stops repair,
@@ -81,7 +82,8 @@ $(eval $(call flow_stage,8_clock_tree,$(FLOW_DIR)/7_detail_place.odb,clock_tree)
 $(eval $(call flow_stage,9_route_global,$(FLOW_DIR)/8_clock_tree.odb,route_global))
 $(eval $(call flow_stage,10_route_detail,$(FLOW_DIR)/9_route_global.odb,route_detail))
 $(eval $(call flow_stage,11_route_repair,$(FLOW_DIR)/10_route_detail.odb,route_repair))
-$(eval $(call flow_stage,12_finish,$(FLOW_DIR)/11_route_repair.odb,finish))
+$(eval $(call flow_stage,11_route_eco,$(FLOW_DIR)/11_route_repair.odb,route_eco))
+$(eval $(call flow_stage,12_finish,$(FLOW_DIR)/11_route_eco.odb,finish))
 
 # hand-off views of the routed block
 FLOW_GDS_LIBS = $(PLATFORM_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
