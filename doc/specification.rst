@@ -335,16 +335,29 @@ the die's middle and reaches 150 um into C2 and C3, and the out pins lie
 within 300 um of the middle, so that each port's read data meets the bit
 slices near the middle rather than along the whole strip.
 
-This floorplan does not route. On revision A's layouts of run records r14
-and r15 the global route overflows by 9,256 tracks, and the detailed router
-ends with 19,700 to 21,300 violations, 44 to 49% of them in C3, where the
-engine region spreads the engine and the request units along the channel,
-between the meter table's write port and the read sides of ports 4 and 5.
-The lane fences fill the west strip to 64.5% and the engine the table row to
-58.4%. The study, with the floorplans tried and why each changed, is in run
-records r08, r10 and r15. The outline of the first layouts was 1672 x 2675.2
-um with a west strip of 140 um, a gap of 44.8 um, write channels of 128.6 um
-and read channels of 66.5 um, and it routed clean at 34.8% utilization.
+On revision A's layouts of run records r14 and r15 the global route
+overflowed by 9,256 tracks, and the detailed router ended with 2,797 to
+21,300 violations, 44 to 58% of them in C3 under the meter table's write
+port (data pins at x 897 to 1102 on its foot), where the engine's meter
+logic, the request units, port 5's read side and the channel's through
+traffic meet; the global router named the same place its tightest, at 215%
+of what detailed routing can fill. Global placement now keeps C3 from x 780
+to 1120 at 30% density (a screen), which moves the engine's cells out of
+that stretch. The paths that the screen pushes apart (port 5's request unit,
+2.80 ns short on the global routes) are repaired on the global routes, where
+only ends under -0.5 ns are taken on, since that estimate reads about 0.9 ns
+below sign-off's extraction. On that layout (run record r16) the global
+route overflows by 7,548 tracks; the router's count falls to 2 shorts by
+the end of the detailed-route stage, in the keep-out at the north-east
+corner of port 5's SRAM, and to 0 in the repair stage's rounds, and an ECO
+stage on the routed database then repairs the setup that those rounds
+leave. Revision B's larger engine does not fit this floorplan: its route
+ends with 34,274 violations, most in C3 and the table row. The lane fences fill the west strip
+to 64.5% and the engine the table row to 58.4% (r15). The study, with the
+floorplans tried and why each changed, is in run records r08, r10, r15 and
+r16. The outline of the first layouts was 1672 x 2675.2 um with a west strip
+of 140 um, a gap of 44.8 um, write channels of 128.6 um and read channels of
+66.5 um, and it routed clean at 34.8% utilization.
 
 SRAM top edges sit 0.8 um above a multiple of 6.9 um, a grid that routes into
 their top pins, and each SRAM has a 6 um keep-out. The channel heights are a

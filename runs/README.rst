@@ -112,6 +112,22 @@ r15 revision A, clean       GDS, sign-off (bb)   +0.450    not read   +0.041   9
 clone of e771356
 r15 revision B, clean       GDS, sign-off (bb)   -1.626    not read   +0.044   22,487 tracks (x)      6,924 623,676 um2
 clone of e771356
+r16 e1, r15's route, two    detailed route (cc)  not read  not read   not read 9,256 tracks           not   not read
+more calls                                                                                            run
+r16 tr1, sp3 with up to     detailed route (cc)  -2.74 (c) -24.71     not read 7,548 tracks           not   not read
+eight calls                                                                                           run
+r16 tr2, mirA with up to    detailed route (cc)  -1.26 (c) -6.47      not read 10,098 tracks          not   not read
+eight calls                                                                                           run
+r16 s40, a screen of 40%    global route         -2.08 (c) not read   not read 6,387 tracks           not   not read
+                                                                                                      run
+r16 s30n, a screen of 30%   global route         -1.82 (c) not read   not read 7,842 tracks           not   not read
+over x 850-1110                                                                                       run
+r16 tr4, screen and setup   detailed route (dd)  +0.06 (c) 0.00       +0.03    7,548 tracks           0     not read
+on global routes, A (ee)
+r16 tr5, tr4 with a screen  detailed route (dd)  -0.16 (c) -0.40      not read 6,387 tracks           not   not read
+of 40%                                                                                                run
+r16 tr4, revision B         GDS (ff)             -0.26     -0.55      +0.04    18,442 tracks          not   not read
+                                                                                                      run
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -167,4 +183,14 @@ revision A's own checks. (bb) the steps of
 ``make signoff`` in a clean clone of e771356, revision B beside revision
 A, with ``--record``; the router's own count after four calls was 2,797 (A)
 and 39,299 (B), sign-off's 3,919 and 22,459. The r15
-rows are in run record r15.
+rows are in run record r15. (cc) the router's own count: 2,076 (e1, after
+calls 5 and 6), 1,003 (tr1, after four calls and a fifth that gained
+nothing), 1,983 (tr2). (dd) the router's own count after each call: tr4
+4,596, 64, 7, 7, then 2 after three antenna rounds; tr5 4,033, 2,464, 1,987,
+stopped in its fourth call. WNS, TNS and hold with global-route parasitics
+after the repair there. (ee) the kit's deck through sign-off, on tr4's
+layout before the repair stage (``--only routing,drc,lvs,antenna``), which
+read 2 shorts for routing and LVS and 33 antenna nets. (ff) the flow's own
+extraction; the router's count after four calls was 34,274 (39,299 in r15),
+and the route left open got no repair rounds. The r16 rows are in run record
+r16.

@@ -245,7 +245,7 @@ utilization                             43.2% (563,988 um2)    47.8% (623,676 um
 
 Revision A's routed layout of this clone, from ``make routed-picture``:
 
-.. image:: psfp_routed.png
+.. image:: r15_routed.png
    :width: 300
 
 Revision B's router gave up each call after one round ("this layout does
