@@ -353,7 +353,7 @@ corner of port 5's SRAM, and to 0 in the repair stage's rounds, and an ECO
 stage on the routed database then repairs the setup that those rounds
 leave. Revision B's larger engine does not fit this floorplan: its route
 ends with 34,274 violations, most in C3 and the table row. The lane fences fill the west strip
-to 64.5% and the engine the table row to 58.4% (r15). The study, with the
+to 66.9% and the engine the table row to 61.9% (r16). The study, with the
 floorplans tried and why each changed, is in run records r08, r10, r15 and
 r16. The outline of the first layouts was 1672 x 2675.2 um with a west strip
 of 140 um, a gap of 44.8 um, write channels of 128.6 um and read channels of

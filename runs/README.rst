@@ -128,6 +128,10 @@ r16 tr5, tr4 with a screen  detailed route (dd)  -0.16 (c) -0.40      not read 6
 of 40%                                                                                                run
 r16 tr4, revision B         GDS (ff)             -0.26     -0.55      +0.04    18,442 tracks          not   not read
                                                                                                       run
+r16 revision A, clean       GDS, sign-off (gg)   +0.148    not read   +0.120   7,548 tracks           0     582,201 um2
+clone of 0826a0b
+r16 revision B, clean       GDS, sign-off (gg)   -0.057    not read   not read 18,442 tracks          not   631,398 um2
+clone of 0826a0b                                                                                      read
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -192,5 +196,7 @@ after the repair there. (ee) the kit's deck through sign-off, on tr4's
 layout before the repair stage (``--only routing,drc,lvs,antenna``), which
 read 2 shorts for routing and LVS and 33 antenna nets. (ff) the flow's own
 extraction; the router's count after four calls was 34,274 (39,299 in r15),
-and the route left open got no repair rounds. The r16 rows are in run record
-r16.
+and the route left open got no repair rounds. (gg) whole sign-off runs with
+``--record`` in a clean clone whose every stage ran from 0826a0b's files;
+revision A ended SIGNOFF OPEN with electrical alone open, and the router's
+own count was 0 after the ECO stage. The r16 rows are in run record r16.

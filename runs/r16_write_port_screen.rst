@@ -165,3 +165,84 @@ end                          0 violations, 0 antenna nets; functional
 ============================ ========================================
 
 It took about five minutes.
+
+Sign-off checks on the ECO stage's layout
+-----------------------------------------
+
+The ECO stage's layout (the same run as above, its finish stage run outside
+the flow and its GDS streamed) went through sign-off's routing, DRC, LVS,
+antenna, parasitics, slack and electrical checks with ``--only``, against
+the pending rows of 223ba4c. Lines of its log (the shift-mode slew lines, which repeat the functional ones, left out)::
+
+    FAIL  antenna      1 of 2 items passed, 230 s
+            fail pending/nets: nothing fails under the pending row psfp:antenna:nets: remove the row
+    PASS  parasitics   3 of 3 items passed, 292 s
+    OPEN  electrical   15 of 19 items passed, 292 s
+            fail slew/func/ss_100C_1v60: 9 pins over; worst load_slew17569/A 2.227 ns (at most 1.5),
+            load_slew17849/A 2.221 ns (at most 1.5)
+            fail slew/func/tt_025C_1v80: 4 pins over; worst load_slew17849/A 1.588 ns (at most 1.5),
+            load_slew17569/A 1.581 ns (at most 1.5)
+    PASS  slack        45 of 45 items passed, 294 s
+    FAIL  routing      6 of 7 items passed, 478 s
+            fail pending/*: nothing fails under the pending row psfp:routing:*: remove the row
+    FAIL  lvs          11 of 12 items passed, 951 s
+            fail pending/*: nothing fails under the pending row psfp:lvs:*: remove the row
+    FAIL  drc          3 of 4 items passed, 1441 s
+            fail pending/*: nothing fails under the pending row psfp:drc:*: remove the row
+    figures: wire_length_um=4.5871e+06 period_ns=13.333 setup_slack_ns=0.14816 hold_slack_ns=0.11995
+
+Routing, LVS, antenna and DRC find nothing: each fails only on its pending
+row, and those rows went (commit 0826a0b). The slew misses are at the
+inputs of repair buffers behind two-pin nets that the router took far round
+the congestion of the west strip and C4: net14033 joins pins 190 um apart
+with 0.539 pF of wire, net13715 pins 60 um apart with 0.609 pF. The ECO
+stage's second round had buffered nets of this kind, and the routes of the
+new nets went round again. Routing such nets first, ahead of the rest, is
+the next step; it was not tried here.
+
+The clean clone
+---------------
+
+A clean clone taken at e5c5e70 ran ``make pins``, then ``make views`` and
+``make revb-views`` side by side. It was brought forward to ac71709 before
+its repair stage began, to 223ba4c before its ECO stage and to 0826a0b
+before its sign-off runs; since a stage runs again when the content of its
+inputs changes, every stage ran from the files of 0826a0b. Its global route
+and detailed route equal tr4's (the same overflow, the same DEF). The
+sign-off runs, with ``--record``, and the own checks then ran side by side
+(the first start of both sign-off runs stopped at once, when four makes
+wrote the pin stage's checksum together; each was started again alone).
+Revision A, from its log::
+
+    OPEN  electrical   15 of 19 items passed, 541 s
+            fail slew/func/ss_100C_1v60: 9 pins over; worst load_slew17569/A 2.227 ns (at most 1.5)
+            fail slew/func/tt_025C_1v80: 4 pins over; worst load_slew17849/A 1.588 ns (at most 1.5)
+    PASS  slack        45 of 45 items passed, 558 s
+    PASS  antenna      1 of 1 items passed, 585 s
+    PASS  routing      6 of 6 items passed, 1077 s
+    PASS  lvs          11 of 11 items passed, 1590 s
+    PASS  drc          3 of 3 items passed, 2124 s
+    figures: ... cell_area_um2=5.822e+05 wire_length_um=4.5871e+06 power_mw=148.98 period_ns=13.333
+      setup_slack_ns=0.14816 hold_slack_ns=0.11995 ...
+    SIGNOFF OPEN psfp (not signed off): 28 passed; open: electrical; not applicable: frozen,
+      rebuilt, levels, faults, record
+
+Clock pin slew at tt is 122.24 ps and the static drop 0.17% (3.13 mV). The
+own checks on revision A: clock trees pass (clk_core 3.445 ns and 0.474 ns
+of skew at ss, clk_reg 3.069 and 0.135 ns), four-state reset passes, and the
+scan shift passes through all 8 chains with no mismatch. The layout check
+fails on utilization, 44.6% (582,201 um2 of cells, against 43.5% within one
+point), and on region density (west strip 66.9%, table row 61.9%); its
+other 27 items pass, the keep-outs and pins among them.
+
+Revision B, laid out with the same settings: the router left 34,274
+violations, so the route got no repair rounds and no ECO. Its sign-off run
+read, among others, setup -0.0566 ns at ss at one end (port 7's request
+unit into the meter table's read address; -1.626 ns in r15), 715 antenna
+nets, 156 slew and 36 load pins at ss, and 543 shorts. Its own checks: the
+clock tree misses at ss (clk_core's insertion delay 3.540 ns at
+``u_engine.g_limit[16].setting[11]``, skew 0.604 ns), the layout check
+fails on utilization (48.4%, over 48%) and region density (up to 82.1% in
+the table row), and the four-state reset and the scan shift pass. The setup
+repair on the global routes added 693 buffers and sized up 2,616 cells in
+revision B, which takes its cells over the 48% bar.
