@@ -122,6 +122,18 @@ r16 s40, a screen of 40%    global route         -2.08 (c) not read   not read 6
                                                                                                       run
 r16 s30n, a screen of 30%   global route         -1.82 (c) not read   not read 7,842 tracks           not   not read
 over x 850-1110                                                                                       run
+r16 e1b, e1 with another    detailed route (cc)  not read  not read   not read 9,256 tracks           not   not read
+router seed                                                                                           run
+r16 fr, r15's route mended  detailed route (cc)  not read  not read   not read 9,256 tracks           not   not read
+by the tool's command                                                                                 run
+r16 t1c, tr1 with a call of detailed route (cc)  not read  not read   not read 7,548 tracks           not   not read
+3,600 s                                                                                               run
+r16 grs a, setup repair at  global route         -0.20 (c) -0.57      -0.01    7,548 tracks (hh)      not   not read
+-0.5 ns on tr1's routes                                                                               run
+r16 grs b, the same, few    global route         -0.32 (c) -2.85      -0.01    7,548 tracks (hh)      not   not read
+cells at a time                                                                                       run
+r16 s11, the ECO stage's    GDS, partial (ii)    +0.148    not read   +0.120   7,548 tracks           0     not read
+layout, sign-off checks
 r16 tr4, screen and setup   detailed route (dd)  +0.06 (c) 0.00       +0.03    7,548 tracks           0     not read
 on global routes, A (ee)
 r16 tr5, tr4 with a screen  detailed route (dd)  -0.16 (c) -0.40      not read 6,387 tracks           not   not read
@@ -130,8 +142,8 @@ r16 tr4, revision B         GDS (ff)             -0.26     -0.55      +0.04    1
                                                                                                       run
 r16 revision A, clean       GDS, sign-off (gg)   +0.148    not read   +0.120   7,548 tracks           0     582,201 um2
 clone of 0826a0b
-r16 revision B, clean       GDS, sign-off (gg)   -0.057    not read   not read 18,442 tracks          not   631,398 um2
-clone of 0826a0b                                                                                      read
+r16 revision B, clean       GDS, sign-off (gg)   -0.057    not read   +0.054   18,442 tracks          6,586 631,398 um2
+clone of 0826a0b
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -199,4 +211,10 @@ extraction; the router's count after four calls was 34,274 (39,299 in r15),
 and the route left open got no repair rounds. (gg) whole sign-off runs with
 ``--record`` in a clean clone whose every stage ran from 0826a0b's files;
 revision A ended SIGNOFF OPEN with electrical alone open, and the router's
-own count was 0 after the ECO stage. The r16 rows are in run record r16.
+own count was 0 after the ECO stage. (hh) tr1's global route before the
+repair; WNS, TNS and hold after it, with global-route parasitics. (ii)
+sign-off's routing, DRC, LVS, antenna, parasitics, slack and electrical
+checks alone (``--only``), on the ECO stage's layout with its finish stage
+run outside the flow; all but electrical found nothing. The router's own
+counts of (cc) also hold for e1b (2,076), fr (2,647) and t1c (1,003). The
+r16 rows are in run record r16.

@@ -236,10 +236,19 @@ point), and on region density (west strip 66.9%, table row 61.9%); its
 other 27 items pass, the keep-outs and pins among them.
 
 Revision B, laid out with the same settings: the router left 34,274
-violations, so the route got no repair rounds and no ECO. Its sign-off run
-read, among others, setup -0.0566 ns at ss at one end (port 7's request
-unit into the meter table's read address; -1.626 ns in r15), 715 antenna
-nets, 156 slew and 36 load pins at ss, and 543 shorts. Its own checks: the
+violations, so the route got no repair rounds and no ECO. From its log::
+
+    figures: ... cell_area_um2=6.314e+05 wire_length_um=4.8734e+06 power_mw=150.39
+      period_ns=13.333 setup_slack_ns=-0.0566 hold_slack_ns=0.053557 ...
+    SIGNOFF OPEN psfp_revb (not signed off): 24 passed; open: routing, antenna, drc, lvs,
+      slack, electrical; not applicable: rebuilt, levels, faults, record
+
+Its setup miss is at one end (port 7's request unit into the meter table's
+read address; -1.626 ns in r15). It read 23,690 router violations (22,765
+shorts), 6,586 markers of the kit's deck (m1.2 2,839, m3.2 1,827, m2.2
+1,176), 543 LVS shorts and 383 wires on the SRAMs' inner met4, 715 antenna
+nets, 156 slew and 36 load pins at ss, clock pin slew 149.72 ps at tt and a
+static drop of 0.19% (3.37 mV). Its own checks: the
 clock tree misses at ss (clk_core's insertion delay 3.540 ns at
 ``u_engine.g_limit[16].setting[11]``, skew 0.604 ns), the layout check
 fails on utilization (48.4%, over 48%) and region density (up to 82.1% in

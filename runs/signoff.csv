@@ -18,16 +18,16 @@ psfp,wire_length_um,4.58709e+06
 psfp_revb,bench_express_latency_cycles,8
 psfp_revb,bench_frames_per_us,11.905
 psfp_revb,bench_verdict_latency_cycles,13
-psfp_revb,cell_area_um2,623676
+psfp_revb,cell_area_um2,631398
 psfp_revb,core_area_um2,4.05605e+06
 psfp_revb,die_area_um2,4.14597e+06
-psfp_revb,excepted_endpoints,5161
+psfp_revb,excepted_endpoints,5173
 psfp_revb,exceptions,14
-psfp_revb,hold_slack_ns,0.044091
+psfp_revb,hold_slack_ns,0.053557
 psfp_revb,max_delays_ns,13.333
 psfp_revb,period_ns,13.333
-psfp_revb,power_mw,150.06
-psfp_revb,setup_slack_ns,-1.62624
+psfp_revb,power_mw,150.388
+psfp_revb,setup_slack_ns,-0.0566
 psfp_revb,synth_cells,46479
-psfp_revb,timed_endpoints,50510
-psfp_revb,wire_length_um,4.81037e+06
+psfp_revb,timed_endpoints,50516
+psfp_revb,wire_length_um,4.87344e+06
