@@ -23,9 +23,11 @@ source $::env(FLOW_SDC)
 #   paths of test_mode and scan_en are timed in it at the functional period, so that it spends none
 #   of shift mode's slack.
 # - Setup counts as met from setup_guard up: the recovery leaves the worst ends close to 0 once they
-#   are routed (0.04 ns in trial rm0.10), and the rounds after it buy that much room back.
+#   are routed (0.04 ns in trial rm0.10), and sign-off read the worst end 0.037 ns below this
+#   stage's own extraction (+0.023 against +0.06 ns, port 5's merge unit into its buffer, eco4 of
+#   runs/r17), so the rounds after the recovery buy back a repair margin's worth.
 set eco_rounds 5
-set setup_guard 0.05
+set setup_guard 0.1
 set test_pins [get_ports {test_mode scan_en}]
 
 set violations [flow_route_violations [file rootname $::env(FLOW_INPUT_DB)]_drc.rpt]
