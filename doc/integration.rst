@@ -89,25 +89,27 @@ The block's own trees have an insertion delay of at most 3.5 ns and a skew
 within 0.7 ns by the specification, and the MAC and buffer-writer trees are
 balanced to the insertion delay at the clock pins. Insertion delay is the
 late arrival from the clock pin at each register and SRAM clock pin,
-derates included. Run record r15 measured on the routed layouts of commit
-e771356, whose routes are left open with the router's violations:
+derates included. Run record r17 measured on the routed layouts of its clean
+clone: revision A's route is closed, and revision B's is left open with the
+router's violations:
 
 ======== ======== ======== ============= =========== ========
 clock    revision corner   earliest (ns) latest (ns) skew (ns)
 ======== ======== ======== ============= =========== ========
-clk_core A        ss       2.921         3.389       0.468
-clk_core A        ff       1.113         1.367       0.254
-clk_reg  A        ss       3.077         3.245       0.168
-clk_reg  A        ff       1.207         1.266       0.059
-clk_core B        ss       2.882         3.387       0.505
-clk_core B        ff       1.084         1.353       0.269
-clk_reg  B        ss       2.878         3.071       0.192
-clk_reg  B        ff       1.115         1.190       0.075
+clk_core A        ss       2.923         3.423       0.499
+clk_core A        ff       1.125         1.358       0.232
+clk_reg  A        ss       2.928         3.066       0.138
+clk_reg  A        ff       1.140         1.197       0.057
+clk_core B        ss       2.936         3.540       0.604
+clk_core B        ff       1.111         1.394       0.282
+clk_reg  B        ss       3.084         3.362       0.279
+clk_reg  B        ff       1.181         1.325       0.144
 ======== ======== ======== ============= =========== ========
 
-Every tree meets both limits in both revisions. These figures will move
-once the route is closed, so the chip's trees cannot yet be balanced to a
-final figure.
+Shift mode reads the same figures. Revision A's trees meet both limits.
+Revision B's clk_core reaches 3.540 ns at ss, over the 3.5 ns limit, and its
+figures will move once its route is closed, so a chip's trees can be
+balanced to revision A's figures only.
 
 Port budgets
 ------------
@@ -330,6 +332,6 @@ changes the following:
 
 The latencies and the frame rate are those of revision A. Everything inside
 the outline is laid out again for revision B, so its insertion delay, port
-timing and views are its own (run record r14). Its cell area is 623,475 um2,
-47.8% of the free core, under the 48% bar by 2,681 um2 (626,115 um2 and
-48.0% in run record r13).
+timing and views are its own (run record r14). Its cell area is 631,398 um2,
+48.4% of the free core, over the 48% bar by 5,242 um2 in run record r17, where
+its route is still open (623,475 um2 and 47.8% in run record r14).

@@ -224,7 +224,8 @@ to 0.4 ns later (3.809 ns and 0.770 ns of skew in runs/r12). The tree of
 run record r13 met the limits for revision A's ``clk_core`` only: one gate
 and one hub over both ends of the table row left ``clk_reg`` at 3.625 ns,
 and revision B's gates on two feeds left its ``clk_core`` at 3.531 ns. The
-present tree and its figures are in run record r14.
+present tree is that of run record r14; its figures on the latest routed
+layouts are in run record r17 and in the integration notes.
 
 Insertion delay is the late arrival from the clock pin at each register and
 SRAM clock pin, derates included. Skew is the spread of those arrivals over
@@ -351,9 +352,14 @@ route overflows by 7,548 tracks; the router's count falls to 2 shorts by
 the end of the detailed-route stage, in the keep-out at the north-east
 corner of port 5's SRAM, and to 0 in the repair stage's rounds, and an ECO
 stage on the routed database then repairs the setup that those rounds
-leave. Revision B's larger engine does not fit this floorplan: its route
+leave. Where the router cannot lay a net within its guides in the crowded
+write channels, it takes the net round the die's edge: nine nets of 2.4 to
+2.7 mm between pins 59 to 278 um apart in run record r16, seven of them over
+the slew limit. The ECO stage takes their wires away and routes them again
+first with a greatest length, which brought them to 85 to 338 um, and then
+recovers area by downsizing cells with setup slack (run record r17). Revision B's larger engine does not fit this floorplan: its route
 ends with 34,274 violations, most in C3 and the table row. The lane fences fill the west strip
-to 66.9% and the engine the table row to 61.9% (r16). The study, with the
+to 66.6% and the engine the table row to 61.6% (r17). The study, with the
 floorplans tried and why each changed, is in run records r08, r10, r15 and
 r16. The outline of the first layouts was 1672 x 2675.2 um with a west strip
 of 140 um, a gap of 44.8 um, write channels of 128.6 um and read channels of

@@ -144,6 +144,16 @@ r16 revision A, clean       GDS, sign-off (gg)   +0.148    not read   +0.120   7
 clone of 0826a0b
 r16 revision B, clean       GDS, sign-off (gg)   -0.057    not read   +0.054   18,442 tracks          6,586 631,398 um2
 clone of 0826a0b
+r17 rr3, r16's layout with  detailed route (jj)  +0.31     not read   +0.12    7,548 tracks           not   582,201 um2
+the detours routed again                                                                              run
+r17 rcnc, rr3 with area     detailed route (jj)  +0.18     not read   +0.12    7,548 tracks           not   577,023 um2
+recovery                                                                                              run
+r17 rm0.10, recovery with a detailed route (jj)  +0.04     not read   +0.12    7,548 tracks           not   576,414 um2
+0.10 ns margin                                                                                        run
+r17 eco4, revision A, clean GDS, sign-off (ll)   +0.023    not read   +0.120   7,548 tracks           0     576,443 um2
+clone, ECO of 783e39c
+r17 eco5, revision A, clean GDS, sign-off (mm)   +0.023    not read   +0.120   7,548 tracks           0     576,504 um2
+clone, ECO of afd6ed1
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -217,4 +227,11 @@ sign-off's routing, DRC, LVS, antenna, parasitics, slack and electrical
 checks alone (``--only``), on the ECO stage's layout with its finish stage
 run outside the flow; all but electrical found nothing. The router's own
 counts of (cc) also hold for e1b (2,076), fr (2,647) and t1c (1,003). The
-r16 rows are in run record r16.
+r16 rows are in run record r16. (jj) trials outside the flow, as scripts on a
+copy of the ECO stage's database; the router's own count was 0 after each,
+and WNS and hold are the flow's own extraction, WNS in functional mode with
+test_mode and scan_en at 0. (ll) whole sign-off run with ``--record`` in the clean clone of
+0826a0b with the ECO stage of 783e39c: every check passed but electrical,
+which failed only on its pending row, with nothing under it. (mm) whole
+sign-off run with ``--record``: SIGNOFF PASS psfp. The r17 rows are in run
+record r17.

@@ -255,3 +255,9 @@ fails on utilization (48.4%, over 48%) and region density (up to 82.1% in
 the table row), and the four-state reset and the scan shift pass. The setup
 repair on the global routes added 693 buffers and sized up 2,616 cells in
 revision B, which takes its cells over the 48% bar.
+
+Revision A's routed layout of this run, from its GDS (``make
+routed-picture``):
+
+.. image:: r16_routed.png
+   :width: 300
