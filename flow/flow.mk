@@ -81,9 +81,10 @@ $(eval $(call flow_stage,7_detail_place,$(FLOW_DIR)/6_scan_stitch.odb,detail_pla
 $(eval $(call flow_stage,8_clock_tree,$(FLOW_DIR)/7_detail_place.odb,clock_tree))
 $(eval $(call flow_stage,9_route_global,$(FLOW_DIR)/8_clock_tree.odb,route_global))
 $(eval $(call flow_stage,10_route_detail,$(FLOW_DIR)/9_route_global.odb,route_detail))
-$(eval $(call flow_stage,11_route_repair,$(FLOW_DIR)/10_route_detail.odb,route_repair))
-# The ECO stage also reads the steps on routed databases and their tool hooks beside FLOW_TOOL_HOOKS.
+# The repair and ECO stages also read the steps on routed databases and their tool hooks beside
+# FLOW_TOOL_HOOKS.
 FLOW_ROUTE_HOOKS = $(if $(FLOW_TOOL_HOOKS),$(wildcard $(dir $(FLOW_TOOL_HOOKS))route_hooks.tcl))
+$(eval $(call flow_stage,11_route_repair,$(FLOW_DIR)/10_route_detail.odb flow/routed.tcl $(FLOW_ROUTE_HOOKS),route_repair))
 $(eval $(call flow_stage,11_route_eco,$(FLOW_DIR)/11_route_repair.odb flow/routed.tcl $(FLOW_ROUTE_HOOKS),route_eco))
 $(eval $(call flow_stage,12_finish,$(FLOW_DIR)/11_route_eco.odb,finish))
 

@@ -1,21 +1,12 @@
 source flow/load.tcl
+source flow/routed.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
-# Each corner is timed on its own extraction, the slow one on the kit's largest rules and the fast
-# one on the smallest, as sign-off reads them, so that hold repair sees what it costs in setup. The
-# timer takes an extraction only through a SPEF file, and nets that the repair changes are
-# estimated from their global routes.
-proc time_extracted {output} {
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MAX) -allow_connection_faults
-  write_spef ${output}_max.spef
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_MIN) -allow_connection_faults
-  write_spef ${output}_min.spef
-  read_spef -corner slow ${output}_max.spef
-  read_spef -corner fast ${output}_min.spef
-}
+# Each corner is timed on its own extraction (time_extracted in flow/routed.tcl), so that hold
+# repair sees what it costs in setup.
 estimate_parasitics -global_routing
 time_extracted $::env(FLOW_OUTPUT)
 report_worst_slack -max
@@ -26,30 +17,15 @@ report_tns
 # are made again by calls of the router while its count falls. Antenna rounds follow once, after the
 # last repair, because each costs a further call of the router (on the layout of runs/r16 the first
 # repair round's two calls took 1,046 s, and its first antenna round found 109 nets).
-proc route_changed {} {
-  route_call
-  for {set call 2} {$call <= $::env(ROUTE_CALLS) && [detailed_route_num_drvs] > 0} {incr call} {
-    set before [detailed_route_num_drvs]
-    route_call
-    puts "route call $call: $before violations before, [detailed_route_num_drvs] after"
-    if {[detailed_route_num_drvs] >= $before} {
-      break
-    }
-  }
-}
 proc repair_routed {repairs} {
   repair_in_place $repairs
-  route_changed
+  route_calls
 }
 
 # A route that the router left far from closing is not repaired, because every repair round routes
 # the design again for the router's whole time limit.
 set drc_report [file rootname $::env(FLOW_INPUT_DB)]_drc.rpt
-if {![file exists $drc_report]} {
-  error "$drc_report is missing"
-}
-set route_violations [regexp -all -line {^violation type:} [read [set channel [open $drc_report]]]]
-close $channel
+set route_violations [route_report_violations $drc_report]
 puts "detailed route: $route_violations violations in $drc_report"
 set route_open [expr {$route_violations > $::env(ROUTE_OPEN_LIMIT)}]
 
@@ -87,7 +63,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && !$route_open} {incr round
     break
   }
   repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
-  route_changed
+  route_calls
 }
 check_antennas
 

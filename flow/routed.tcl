@@ -1,12 +1,11 @@
-# Steps on a routed database, for the stages after the detailed route. flow/route_repair.tcl still
-# holds its own copies of time_extracted and of the call loop (route_changed), and it will take them
-# from here when it next changes, since a change to it routes the repair stage again; the loop of
-# route_in_detail in flow/load.tcl is the same, and load.tcl is an input of every stage.
+# Steps on a routed database, for the repair and ECO stages. The loop of router calls in
+# route_in_detail (flow/load.tcl) is the same as route_calls here; load.tcl is an input of every
+# stage, so it keeps its copy until the stages before routing change anyway.
 
 # Layout tool steps that only these stages call, by the flow's own names; tools/ supplies them where
 # the tool has them.
-# Routing violations of the database as it was read, from the report that the stage before wrote.
-proc flow_route_violations {report} {
+# Routing violations in a report of the router.
+proc route_report_violations {report} {
   if {![file exists $report]} {
     error "$report is missing"
   }
@@ -14,6 +13,10 @@ proc flow_route_violations {report} {
   set violations [regexp -all -line {^violation type:} [read $channel]]
   close $channel
   return $violations
+}
+# Routing violations of the database as it was read, from the report that the stage before wrote.
+proc flow_route_violations {report} {
+  return [route_report_violations $report]
 }
 # a greatest length for the wire of some nets, where the router keeps to one
 proc flow_net_max_length {length nets} {}
