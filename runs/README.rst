@@ -154,6 +154,10 @@ r17 eco4, revision A, clean GDS, sign-off (ll)   +0.023    not read   +0.120   7
 clone, ECO of 783e39c
 r17 eco5, revision A, clean GDS, sign-off (mm)   +0.023    not read   +0.120   7,548 tracks           0     576,504 um2
 clone, ECO of afd6ed1
+r17 revision A, second      GDS, sign-off (mm)   +0.023    not read   +0.120   7,548 tracks           0     576,504 um2
+clean clone of 40e6dff
+r17 revision B, second      GDS, sign-off (nn)   -0.057    not read   +0.054   18,442 tracks          6,586 631,398 um2
+clean clone of 40e6dff
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -233,5 +237,6 @@ and WNS and hold are the flow's own extraction, WNS in functional mode with
 test_mode and scan_en at 0. (ll) whole sign-off run with ``--record`` in the clean clone of
 0826a0b with the ECO stage of 783e39c: every check passed but electrical,
 which failed only on its pending row, with nothing under it. (mm) whole
-sign-off run with ``--record``: SIGNOFF PASS psfp. The r17 rows are in run
-record r17.
+sign-off run with ``--record``: SIGNOFF PASS psfp. (nn) whole sign-off run
+with ``--record``: SIGNOFF OPEN psfp_revb, its route left open as in r16.
+The r17 rows are in run record r17.

@@ -125,16 +125,29 @@ In the clean clone, on the repair stage's database of r16 (0826a0b):
 Sign-off
 --------
 
-Whole sign-off runs with ``--record`` in the clean clone, with the steps of
-``make signoff`` (views, sign-off run, layout check, clock-tree check,
-four-state reset, scan shift).
+Whole sign-off runs with ``--record``, with the steps of ``make signoff``
+(views, sign-off run, layout check, clock-tree check, four-state reset, scan
+shift), in two clean clones:
+
+- Clone 1 is r16's clean clone, in which every stage ran from 0826a0b's
+  files. It was brought forward to each commit before its ECO stage ran
+  (eco1 to eco5). Its repair stage's database stayed 0826a0b's, because no
+  input of that stage changed.
+- Clone 2 is a second clean clone of 40e6dff, where the repair stage takes
+  its steps from ``flow/routed.tcl`` (55fcc38). The databases of stages 1
+  to 10 were copied from clone 1, whose inputs have the same content at
+  40e6dff. Synthesis ran again and gave the same netlist, so no stage before
+  the repair ran again. The repair, ECO and finish stages ran from 40e6dff's
+  files. ``11_route_repair.odb``, ``11_route_eco.odb`` and ``12_finish.def``
+  came out byte for byte equal to clone 1's (sha256).
 
 eco4 (the clone at 783e39c): every check passed but electrical. Electrical
 failed only on its pending row (``psfp:electrical:*``), with nothing under
 it: no pin over its slew, capacitance or fanout limit at any corner. The
 row was taken out (c312c5f).
 
-eco5 (the clone at afd6ed1), from its log::
+eco5 (clone 1 at afd6ed1, and again in clone 2 at 40e6dff with the same
+figures), from its log::
 
     SIGNOFF PASS psfp: 29 passed; not applicable: frozen, rebuilt, levels,
       faults, record
@@ -167,9 +180,9 @@ The own checks on eco5's layout:
 - Four-state reset: pass.
 - Scan shift: 8 chains, 0 mismatches.
 
-Revision B's route stays open, so its ECO stage routes nothing, and its
-layout is r16's. Its whole sign-off run beside eco4's, with ``--record``,
-ended as in r16::
+Revision B's route stays open, so its repair and ECO stages route nothing,
+and its layout is r16's. Its whole sign-off runs beside eco4's (clone 1) and
+in clone 2, with ``--record``, ended as in r16::
 
     SIGNOFF OPEN psfp_revb (not signed off): 24 passed; open: routing,
       antenna, drc, lvs, slack, electrical; not applicable: rebuilt, levels,

@@ -2,19 +2,19 @@ name,figure,value
 psfp,bench_express_latency_cycles,8
 psfp,bench_frames_per_us,11.905
 psfp,bench_verdict_latency_cycles,13
-psfp,cell_area_um2,582201
+psfp,cell_area_um2,576504
 psfp,core_area_um2,4.05605e+06
 psfp,die_area_um2,4.14597e+06
 psfp,excepted_endpoints,4093
 psfp,exceptions,14
-psfp,hold_slack_ns,0.119954
+psfp,hold_slack_ns,0.120397
 psfp,max_delays_ns,13.333
 psfp,period_ns,13.333
-psfp,power_mw,148.977
-psfp,setup_slack_ns,0.148162
+psfp,power_mw,148.793
+psfp,setup_slack_ns,0.023304
 psfp,synth_cells,42529
 psfp,timed_endpoints,45257
-psfp,wire_length_um,4.58709e+06
+psfp,wire_length_um,4.56341e+06
 psfp_revb,bench_express_latency_cycles,8
 psfp_revb,bench_frames_per_us,11.905
 psfp_revb,bench_verdict_latency_cycles,13
