@@ -41,10 +41,11 @@ net that it cannot fit within its guides round the die's edge, as a last try.
 
 The repair cannot mend such a net. It plans buffers along the shortest tree
 of the pins, so a larger driver looks enough, and the layout tool warned each
-round that the slew limit was still not met at 7 to 10 drivers. Each repair
-round of r16 buffered the same nets again, and the router took the new nets
+round that the slew limit was still not met at up to 10 drivers. Repair
+rounds of r16 buffered such nets again, and the router took the new nets
 round the edge again. The chains grew to six clkbuf_1 cells within 20 um
-(net14033's driver side) and to seven buffers from the west strip into C4.
+(net14033's driver side) and to eight buffers from the west strip into C4
+(net14034's driver side).
 
 ====== ================================================ ======================================
 run    what                                             result
