@@ -144,12 +144,26 @@ r16 revision A, clean       GDS, sign-off (gg)   +0.148    not read   +0.120   7
 clone of 0826a0b
 r16 revision B, clean       GDS, sign-off (gg)   -0.057    not read   +0.054   18,442 tracks          6,586 631,398 um2
 clone of 0826a0b
+r17 rr1, detours given a    detailed route (jj)  not read  not read   not read 7,548 tracks           not   582,201 um2
+length limit, wires kept                                                                              run
+r17 rr2, rr1 with a global  detailed route (jj)  not read  not read   not read 7,548 tracks           not   582,201 um2
+route without capacity                                                                                run
 r17 rr3, r16's layout with  detailed route (jj)  +0.31     not read   +0.12    7,548 tracks           not   582,201 um2
 the detours routed again                                                                              run
 r17 rcnc, rr3 with area     detailed route (jj)  +0.18     not read   +0.12    7,548 tracks           not   577,023 um2
 recovery                                                                                              run
+r17 rc100, rcnc with test   detailed route (jj)  +0.18     not read   +0.12    7,548 tracks           not   576,445 um2
+pins at 0, not kept                                                                                   run
 r17 rm0.10, recovery with a detailed route (jj)  +0.04     not read   +0.12    7,548 tracks           not   576,414 um2
 0.10 ns margin                                                                                        run
+r17 rm0.15, recovery with a detailed route (jj)  not read  not read   not read 7,548 tracks           not   580,428 um2
+0.15 ns margin, none kept                                                                             run
+r17 eco1, ECO stage with    GDS (kk)             +0.18     not read   +0.12    7,548 tracks           not   580,428 um2
+recovery before the repair                                                                            run
+r17 eco2, recovery after    GDS (kk)             not read  not read   not read 7,548 tracks           not   580,428 um2
+the repair, 0.25 ns margin                                                                            run
+r17 eco3, guard in the      GDS (kk)             +0.20     not read   +0.12    7,548 tracks           not   580,428 um2
+wrong units                                                                                           run
 r17 eco4, revision A, clean GDS, sign-off (ll)   +0.023    not read   +0.120   7,548 tracks           0     576,443 um2
 clone, ECO of 783e39c
 r17 eco5, revision A, clean GDS, sign-off (mm)   +0.023    not read   +0.120   7,548 tracks           0     576,504 um2
@@ -234,7 +248,10 @@ counts of (cc) also hold for e1b (2,076), fr (2,647) and t1c (1,003). The
 r16 rows are in run record r16. (jj) trials outside the flow, as scripts on a
 copy of the ECO stage's database; the router's own count was 0 after each,
 and WNS and hold are the flow's own extraction, WNS in functional mode with
-test_mode and scan_en at 0. (ll) whole sign-off run with ``--record`` in the clean clone of
+test_mode and scan_en at 0. (kk) the ECO stage in the clean clone, read
+from its own extraction (WNS in functional mode); no sign-off run, because
+its recovery kept nothing (eco1, eco2) or did not run (eco3). (ll) whole
+sign-off run with ``--record`` in the clean clone of
 0826a0b with the ECO stage of 783e39c: every check passed but electrical,
 which failed only on its pending row, with nothing under it. (mm) whole
 sign-off run with ``--record``: SIGNOFF PASS psfp. (nn) whole sign-off run

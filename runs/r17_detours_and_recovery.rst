@@ -153,6 +153,23 @@ figures), from its log::
     SIGNOFF PASS psfp: 29 passed; not applicable: frozen, rebuilt, levels,
       faults, record
 
+Excerpt of the log of clone 2's run (selected lines)::
+
+    PASS  equiv        6 of 6 items passed, 330 s
+    PASS  antenna      1 of 1 items passed, 457 s
+    PASS  electrical   19 of 19 items passed, 473 s
+    PASS  slack        45 of 45 items passed, 496 s
+    PASS  routing      6 of 6 items passed, 1086 s
+    PASS  clocks       16 of 16 items passed, 1112 s
+    PASS  ir           2 of 2 items passed, 1441 s
+    PASS  lvs          11 of 11 items passed, 1914 s
+    PASS  drc          3 of 3 items passed, 2434 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... cell_area_um2=5.765e+05 ... setup_slack_ns=0.023304
+      hold_slack_ns=0.1204 ...
+
+Items of its report:
+
 - Setup at ss: +0.023 ns in functional mode, at port 5's merge unit
   (``end_kind[1]``) into its buffer's ``accept`` register. This is the
   same end and slack as eco4, where the stage's own extraction read +0.06 ns
@@ -167,7 +184,17 @@ figures), from its log::
   173,311 instances compared, no fault. Antenna: 0 nets.
 - Power: 148.8 mW.
 
-The own checks on eco5's layout:
+The own checks on eco5's layout (the same in both clones). Excerpt of the
+layout check::
+
+    PASS outline: die 1610.36 x 2574.56 um, height over width 1.5987, settings 0 0 1610.36 2574.56
+    PASS utilization: 576504 um2 of cells over 1304491 um2 = 44.2%, 43.5% within 1 points
+    FAIL region density: west strip 66.6%, table row 61.6%
+    PASS west pins: 288 mac_ pins in 8 ports, ports in order from the north
+    PASS east pins: 147 out_ pins within 300 um of the middle of the east edge
+    PASS south pins: 149 pins on the south edge, clk_core at x 805.23
+    floorplan: 28 passed, 1 failed
+
 
 - Layout check: 28 passed, 1 failed. Utilization passes at 576,504 um2,
   44.2%. Region density fails: west strip 66.6%, table row 61.6%.
@@ -198,5 +225,10 @@ Not tried here
 
 - Region density: not changed by this run. The west strip and the table row
   keep their r16 figures, and the attempts stand in r10, r15 and r16.
-- The global-route overflow of 7,548 tracks stands as in r16. It is the
-  cause behind the detours, and it is a floorplan matter.
+- The global-route overflow of 7,548 tracks stands as in r16, now a row in
+  the pending list. It is the cause behind the detours, and it is a
+  floorplan matter.
+- ``route_calls`` in ``flow/routed.tcl`` repeats the loop of router calls in
+  ``route_in_detail`` (``flow/load.tcl``). Folding them runs every stage
+  again, because load.tcl is an input of every stage, so it waits for a
+  change to the stages before routing.
