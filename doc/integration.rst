@@ -146,7 +146,8 @@ each input and 0.010 pF on each port. A weaker driver or a larger load
 needs the chip's own timing run with the Liberty model.
 
 Run record r07 met every budget, with a skew of 0.34 ns between the port
-registers. The budgets are not yet measured in the present outline.
+registers. The whole sign-off run of run record r17 timed these budgets in
+both modes on revision A's frozen outline and met them.
 
 Resets
 ------
@@ -190,8 +191,8 @@ follow from the order rules of the Interface chapter's Buffer bus section:
   its first beat or in the same cycle. A preemptable frame that is dropped
   sends its verdict (``out_verdict_pass`` 0) and no beats.
 - An express frame is cut through. Its verdict comes after its last beat
-  has been transferred, and the next express frame of that port waits until
-  the verdict has been sent. On a verdict with ``out_verdict_pass`` 0 the
+  has been transferred, and the next express frame's first beat comes at a
+  later edge than that verdict. On a verdict with ``out_verdict_pass`` 0 the
   writer discards the frame's beats, which can hold up to 1,536 bytes and
   up to four undefined bytes more.
 - Each context therefore has at most one verdict outstanding, and verdicts

@@ -101,7 +101,8 @@ MAC lanes
 
 Each lane carries mPackets of one MAC, 16 bits a cycle. An mPacket starts
 with ``mac_sop`` and ends with ``mac_eop``. Its bytes run from the first byte
-after the SMD to the last byte of its check value (mCRC or FCS). ``mac_smd``
+after the SMD (after the fragment count, for an SMD-C) to the last byte of its
+check value (mCRC or FCS). ``mac_smd``
 gives the SMD:
 
 ====== ============ ================================================
@@ -126,8 +127,9 @@ mPacket must end with an FCS, and V and R mPackets with an mCRC computed
 over their own bytes. Any other ending is a CRC error. An mCRC's bytes are
 not stored. A frame's FCS is stored and forwarded.
 
-Frame assembly, for the preemptable class (express mPackets and V and R
-mPackets interleave freely and never disturb it):
+Frame assembly, for the preemptable class (express mPackets, V and R
+mPackets and mPackets with an undefined SMD interleave freely and never
+disturb it):
 
 - SMD-Sn starts frame n. If a frame was in reception, that frame is dropped
   with an assembly error.
@@ -139,9 +141,9 @@ mPackets interleave freely and never disturb it):
   unless the lane is discarding the rest of a dropped frame (see below).
 - An mPacket ending in an mCRC leaves the frame in reception. One ending in
   an FCS completes it.
-- When a fragment fails (CRC error, receive error, runt, too long) or an
-  SMD-C breaks the order, the frame is dropped, and later SMD-C mPackets are
-  discarded without an event until the next SMD-S.
+- When a fragment fails (CRC error, receive error, runt, too long at an mCRC
+  end) or an SMD-C breaks the order, the frame is dropped, and later SMD-C
+  mPackets are discarded without an event until the next SMD-S.
 
 Errors of one mPacket, in order of precedence: receive error (``mac_err``
 with ``mac_eop``), runt (fewer than 64 bytes including the check value), CRC
@@ -149,11 +151,13 @@ error, too long. A frame longer than 1,536 bytes (with its FCS, without its
 mCRCs) is dropped as too long.
 For a preemptable frame this is decided at the end of the mPacket that
 passes 1,536 bytes: at an mCRC end the rest of the frame is then discarded
-as after a failed fragment, and at an FCS end the frame is simply dropped. A
-word with ``mac_sop`` ends any open mPacket of the lane with a receive error.
-A word without ``mac_sop`` outside an mPacket is discarded without an event.
+as after a failed fragment, and at an FCS end the frame is dropped without a
+verdict, and a later SMD-C finds no frame in reception. A word with
+``mac_sop`` ends any open mPacket of the lane with a receive error. A word
+without ``mac_sop`` outside an mPacket is discarded without an event.
 An SMD-C with no frame and an undefined SMD give their event at once, and
-errors inside such an mPacket give none.
+errors inside such an mPacket give none. The event of a frame that an SMD-S
+or an order-breaking SMD-C drops also comes at once.
 
 Each dropped frame and each V, R or discarded mPacket gives exactly one
 counter event (codes below). A preemptable frame that is dropped before it
@@ -187,8 +191,8 @@ Order within one port and class (16 contexts):
   before the frame's first beat, or in the same cycle. A dropped frame sends
   its verdict and no beats.
 - Express frames are cut through. The verdict comes after the frame's last
-  beat has been transferred, and the next express frame's first beat waits
-  until that verdict has been sent.
+  beat has been transferred, and the next express frame's first beat comes
+  at a later edge than that verdict.
 
 So verdicts and frames alternate on each context, and each context has at
 most one verdict outstanding. Express beats go before preemptable beats at
@@ -198,7 +202,8 @@ Counter events
 --------------
 
 One event is sent for each dropped frame, each red frame, each V or R
-mPacket and each discarded mPacket, at most one every four cycles.
+mPacket and each discarded mPacket, at most one every four cycles. Their
+order, also within one port, is free.
 
 ===== ====================== ==========================================
 code  name                   cause

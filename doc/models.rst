@@ -119,8 +119,9 @@ register untouched.                                                  the save re
 
 The model also settles that an SMD-C that breaks the order gives one event,
 the frame's ``EVT_ASSEMBLY``, and none for the mPacket that it discards. An
-orphan SMD-C and an undefined SMD give their event when the SMD is decoded.
-All other outcomes are posted at the last word of their mPacket.
+orphan SMD-C, an undefined SMD, and a frame that an SMD-S or an
+order-breaking SMD-C drops give their event when the SMD is decoded. All
+other outcomes are posted at the last word of their mPacket.
 
 Left out
 ~~~~~~~~
