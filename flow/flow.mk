@@ -116,10 +116,12 @@ $(FLOW_DIR)/psfp_fast.lib: $(FLOW_DIR)/12_finish.odb $(FLOW_DIR)/psfp_min.spef f
 	  VIEW_CORNER=fast VIEW_LIB_FILE=$(FAST_LIB_FILE) VIEW_SPEF=$(FLOW_DIR)/psfp_min.spef \
 	  $(PLACE_RUN) flow/abstract.tcl > $(FLOW_DIR)/abstract_fast.log 2>&1 || { tail -20 $(FLOW_DIR)/abstract_fast.log; exit 1; }
 
-# the shift mode's constraints beside the functional ones that the layout wrote
+# the shift mode's view, written from the finished layout with the shift constraints loaded
 FLOW_SHIFT_SDC ?= $(dir $(FLOW_SDC))psfp_shift.sdc
-$(FLOW_DIR)/psfp_shift.sdc: $(FLOW_SHIFT_SDC)
-	cp $< $@
+$(FLOW_DIR)/psfp_shift.sdc: $(FLOW_DIR)/12_finish.odb flow/shift_view.tcl $(FLOW_SHIFT_SDC) $(FLOW_COMMON)
+	FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_INPUT_DB=$< FLOW_SDC=$(FLOW_SHIFT_SDC) FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
+	  FLOW_OUTPUT=$(FLOW_DIR)/psfp_shift $(PLACE_RUN) flow/shift_view.tcl > $(FLOW_DIR)/shift_view.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/shift_view.log; exit 1; }
 
 views: $(addprefix $(FLOW_DIR)/psfp.,def v spef sdc gds lef) $(FLOW_DIR)/psfp_min.spef \
   $(FLOW_DIR)/psfp_slow.lib $(FLOW_DIR)/psfp_fast.lib $(FLOW_DIR)/psfp_shift.sdc
