@@ -76,6 +76,7 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # design rules
-# the SRAM address and mask pins state a 0.04 ns limit that no cell meets, so the flow reads their views without
-# it and those pins keep the 0.5 ns default of the same views, while every other net keeps the cells' own 1.5 ns
+# The SRAM address and mask pins are held to 0.5 ns by the copies of the SRAM views that synthesis, layout
+# and sign-off read, because the timer takes a slew limit only on the design, its ports and clocks. Every other
+# net keeps the cells' own 1.5 ns.
 set_max_transition 1.5 [current_design]

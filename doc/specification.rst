@@ -156,8 +156,9 @@ into the capture register, which is placed beside the data pins. A word
 written in one cycle is read at the earliest in the next. The macros have a
 typical Liberty view only, so the sign-off derate on them is 10%, and every
 figure that rests on them is an estimate. Their 0.04 ns slew limit on address
-and mask pins is met by no cell of the library, and is listed with that
-reason in the sign-off configuration. Their pins are on met3 and met4 and
+and mask pins is met by no cell of the library, so synthesis, layout and
+sign-off read copies of the views that hold those pins to 0.5 ns, the views'
+own default limit. Their pins are on met3 and met4 and
 they block met1 to met4, so every signal passes between them.
 
 The flops that drive the filter and meter tables have no reset. An

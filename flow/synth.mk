@@ -8,10 +8,10 @@ SRAM_LIBS := $(patsubst %,$(SYNTH_DIR)/lib/%_TT_1p8V_25C.lib,$(SRAM_VIEWS))
 synth: $(SYNTH_DIR)/psfp.v
 
 # the SRAM views give their address and mask pins a 0.04 ns slew limit that no cell meets, and repair stops on it,
-# so synthesis and layout read copies without it and the constraints set the transition limit instead
+# so synthesis and layout read copies that hold those pins to 0.5 ns, the views' own default limit
 $(SYNTH_DIR)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
 	mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
 	! grep -q 'max_transition *: *0\.04' $@
 
 $(SYNTH_DIR)/psfp.v: $(SYNTH_SCRIPT) constraints/psfp_func.sdc design.json $(RTL_FILES) $(SRAM_LIBS)

@@ -13,11 +13,15 @@ gds = "$flow/psfp.gds"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # the kit's LEF with a gate area on each input pin, which the flow writes and routes to
 lef = "$flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+# the kit's view with the address and mask pins held to 0.5 ns, its own default, in place of 0.04 ns
+lib = { typical = "$flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # the kit's LEF with a gate area on each input pin, which the flow writes and routes to
 lef = "$flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+# the kit's view with the address and mask pins held to 0.5 ns, its own default, in place of 0.04 ns
+lib = { typical = "$flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 
 [[mode]]
 name = "func"
@@ -56,7 +60,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement, and the RTL ties scan_out low"
-
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
-reason = "the SRAM views give these pins a 0.04 ns slew limit that no cell of the kit meets at any corner; layout repairs them to 0.5 ns, the default limit of the same views, and sign-off holds them to the constraints"
