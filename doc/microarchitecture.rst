@@ -155,6 +155,22 @@ Receive path of one port
    than 1,536 bytes) gets one more word of undefined data that carries the
    end marker, so every express frame sends a beat before its verdict.
 
+   A preemptable beat is begun only while the gather unit holds no express
+   word of the port. When express words wait while preemptable words of the
+   port are in the gather unit or on their way to it, the port raises
+   ``rd_flush`` for one cycle. The gather unit then drops the port's beat
+   register, its spare word and the word on ``rd_*``, and leaves the port out
+   of that cycle's choice. The port drops the word in its read capture, takes
+   back all its slots and can read the first express word in the same cycle.
+   The dropped words are read again after the express words. To keep them,
+   the preemptable region frees a word only when its beat has left the gather
+   register. The read pointer that ``accept`` compares with is therefore the
+   oldest word not yet out of the gather register, and at most five words are
+   read ahead of it. Because the gather unit holds no express word of the
+   port while words are read ahead, every ``rd_credit`` in that time belongs
+   to a preemptable beat. The read side turns to the next frame's header only
+   after the last beat of a frame has left the gather register.
+
    ``accept`` is computed from registered state, three words behind the
    merge unit. It allows at most 60 words in the express ring, keeps 6 free
    words in the preemptable region (4 while an express frame is in
@@ -235,8 +251,9 @@ Shared units
    register, first word in bits 127:96. A beat is complete at four words or
    at a frame's last word. The output register takes one complete beat a
    cycle while it is empty or being transferred, express beats first, then in
-   round robin over the ports. ``rd_credit`` returns a beat's four slots
-   when it leaves the gather register. ``eof_done`` and ``eof_done_preempt``
+   round robin over the ports. A port with ``rd_flush`` high is left out of
+   the choice. ``rd_credit`` returns a beat's four slots when it leaves the
+   gather register. ``eof_done`` and ``eof_done_preempt``
    pulse when a port's last beat of an express or a preemptable frame is
    transferred at the pins. The verdict channel picks
    one of the ports' ``vrel_*`` offers a cycle (express first, then round

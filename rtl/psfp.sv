@@ -120,6 +120,7 @@ module psfp #(
   logic [15:0]  rd_bytes;
   logic [7:0]   rd_express;
   logic [23:0]  rd_credit;
+  logic [7:0]   rd_flush;
   logic [7:0]   eof_done;
   logic [7:0]   eof_done_preempt;
 
@@ -277,6 +278,7 @@ module psfp #(
       .rd_bytes        (rd_bytes[2*p +: 2]),
       .rd_express      (rd_express[p]),
       .rd_credit       (rd_credit[3*p +: 3]),
+      .rd_flush        (rd_flush[p]),
       .eof_done        (eof_done[p]),
       .eof_done_preempt (eof_done_preempt[p])
     );
@@ -345,6 +347,7 @@ module psfp #(
     .rd_bytes            (rd_bytes),
     .rd_express          (rd_express),
     .rd_credit           (rd_credit),
+    .rd_flush            (rd_flush),
     .eof_done            (eof_done),
     .eof_done_preempt    (eof_done_preempt),
     .vrel_valid          (vrel_valid),

@@ -8,6 +8,7 @@ module psfp_out_gather (
   input  logic [15:0]  rd_bytes,
   input  logic [7:0]   rd_express,
   output logic [23:0]  rd_credit,
+  input  logic [7:0]   rd_flush,
   output logic [7:0]   eof_done,
   output logic [7:0]   eof_done_preempt,
   input  logic [7:0]   vrel_valid,
@@ -77,8 +78,10 @@ module psfp_out_gather (
   logic [NUM_PORTS-1:0] place_eof;
   logic [NUM_PORTS-1:0] place_express;
   logic [NUM_PORTS-1:0] hold_word;
+  logic [NUM_PORTS-1:0] arrive;
 
   // output arbitration
+  logic [NUM_PORTS-1:0] beat_offer;
   logic [NUM_PORTS-1:0] beat_request;
   logic [NUM_PORTS-1:0] beat_grant;
   logic [NUM_PORTS-1:0] beat_leave;
@@ -92,19 +95,22 @@ module psfp_out_gather (
   logic [2:0]           verdict_port;
   logic [2:0]           verdict_last;
 
-  assign beat_request = |(beat_full & beat_express) ? beat_full & beat_express : beat_full;
+  // a port that flushes holds only preemptable words, which it reads again after its express words
+  assign beat_offer   = beat_full & ~rd_flush;
+  assign beat_request = |(beat_offer & beat_express) ? beat_offer & beat_express : beat_offer;
   assign beat_grant   = rotate_pick(beat_request, beat_last);
   assign beat_port    = port_index(beat_grant);
-  assign output_load  = |beat_full && (!out_valid || out_ready);
+  assign output_load  = |beat_offer && (!out_valid || out_ready);
   assign beat_leave   = output_load ? beat_grant : '0;
 
   // a word goes into the beat register when it has room or its beat leaves now, otherwise it waits
   // in the spill register, which the port's credits keep to one word
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
+      arrive[port]        = rd_valid[port] && !rd_flush[port];
       place_spill[port]   = beat_leave[port] && spill_valid[port];
-      place[port]         = place_spill[port] || (rd_valid[port] && (!beat_full[port] || beat_leave[port]));
-      hold_word[port]     = rd_valid[port] && beat_full[port] && !beat_leave[port];
+      place[port]         = place_spill[port] || (arrive[port] && (!beat_full[port] || beat_leave[port]));
+      hold_word[port]     = arrive[port] && beat_full[port] && !beat_leave[port];
       place_slot[port]    = beat_leave[port] ? 2'd0 : beat_next[port];
       place_data[port]    = place_spill[port] ? spill_data[port] : rd_data[32*port +: 32];
       place_bytes[port]   = place_spill[port] ? spill_bytes[port] : rd_bytes[2*port +: 2];
@@ -144,7 +150,10 @@ module psfp_out_gather (
       spill_express <= '0;
     end else begin
       for (int port = 0; port < NUM_PORTS; port++) begin
-        if (place[port]) begin
+        if (rd_flush[port]) begin
+          beat_next[port] <= 2'd0;
+          beat_full[port] <= 1'b0;
+        end else if (place[port]) begin
           beat_next[port] <= place_slot[port] + 2'd1;
           beat_full[port] <= place_eof[port] || place_slot[port] == 2'd3;
           beat_eof[port]  <= place_eof[port];
@@ -169,7 +178,7 @@ module psfp_out_gather (
           spill_eof[port]     <= rd_eof[port];
           spill_express[port] <= rd_express[port];
           spill_bytes[port]   <= rd_bytes[2*port +: 2];
-        end else if (beat_leave[port]) begin
+        end else if (beat_leave[port] || rd_flush[port]) begin
           spill_valid[port] <= 1'b0;
         end
       end

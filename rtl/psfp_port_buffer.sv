@@ -52,6 +52,7 @@ module psfp_port_buffer #(
   output logic [1:0]  rd_bytes,
   output logic        rd_express,
   input  logic [2:0]  rd_credit,
+  output logic        rd_flush,
   input  logic        eof_done,
   input  logic        eof_done_preempt
 );
@@ -191,17 +192,21 @@ module psfp_port_buffer #(
   logic                  express_first;
   logic [8:0]            preempt_left;
   logic                  preempt_first;
+  logic [2:0]            preempt_held;
+  logic [2:0]            preempt_gone;
+  logic [8:0]            preempt_fetch;
+  logic [8:0]            region_fetch;
   logic                  offer_pass;
   logic                  offer_yellow;
   logic [10:0]           offer_length;
   logic [1:0]            beat_words;
+  logic [1:0]            beat_fill;
   logic                  beat_express;
   logic [3:0]            slots_used;
   logic [3:0]            slots_held;
   logic                  slot_ready;
   logic                  express_at_end;
   logic                  express_filler_due;
-  logic                  express_word_due;
   logic                  express_due;
   logic                  read_express;
   logic                  read_preempt;
@@ -467,22 +472,34 @@ module psfp_port_buffer #(
   );
 
   // what the read side can do in this cycle
-  assign slots_held = slots_used - {1'b0, rd_credit};
-  assign slot_ready = slots_held < GATHER_SLOTS;
-
   assign express_at_end     = express_count != '0 && express_read_pointer == express_end_address[express_head];
   assign express_filler_due = !express_hold && express_at_end && express_filler[express_head];
-  assign express_word_due   = !express_hold && express_read_pointer != express_write_pointer && !(express_at_end && express_filler[express_head]);
-  assign express_due        = express_filler_due || express_word_due;
 
-  // a beat is filled from one frame, so the class changes only between beats
+  // an ended frame that is not held still has its last word or its filler to read, so the end
+  // address is left out of express_due, which keeps the flush path short
+  assign express_due = !express_hold && (express_read_pointer != express_write_pointer || express_count != '0);
+
+  // preemptable words in the gather unit are given up while express words wait, and read again later
+  assign rd_flush   = express_due && preempt_held != 3'd0;
+  assign slots_held = rd_flush ? 4'd0 : slots_used - {1'b0, rd_credit};
+  assign slot_ready = slots_held < GATHER_SLOTS;
+  assign beat_fill  = rd_flush ? 2'd0 : beat_words;
+
+  // preemptable words read ahead of region_read
+  // while there are any, the gather unit holds no express word of the port, so a credit is theirs
+  assign preempt_gone  = rd_credit != 3'd0 ? (preempt_held > 3'd4 ? 3'd4 : preempt_held) : 3'd0;
+  assign preempt_fetch = preempt_left - 9'(preempt_held);
+  assign region_fetch  = region_add(region_read, 9'(preempt_held));
+
+  // a beat is filled from one frame, so the class changes only between beats, and a preemptable
+  // beat starts only while the gather unit holds no express word of the port
   always_comb begin
-    if (beat_words != 2'd0) begin
+    if (beat_fill != 2'd0) begin
       read_express = beat_express && express_due && slot_ready;
       read_preempt = !beat_express && read_state == READ_DATA && slot_ready;
     end else begin
       read_express = express_due && slot_ready;
-      read_preempt = !express_due && read_state == READ_DATA && slot_ready;
+      read_preempt = !express_due && (preempt_held != 3'd0 || slots_held == 4'd0) && read_state == READ_DATA && preempt_fetch != 9'd0 && slot_ready;
     end
   end
 
@@ -495,14 +512,14 @@ module psfp_port_buffer #(
       read_sof   = express_first;
       read_bytes = express_end_bytes[express_head];
     end else begin
-      read_eof   = preempt_left == 9'd1;
-      read_sof   = preempt_first;
+      read_eof   = preempt_fetch == 9'd1;
+      read_sof   = preempt_first && preempt_held == 3'd0;
       read_bytes = offer_length[1:0];
     end
   end
 
   assign memory_read         = (read_express && !express_filler_due) || read_preempt || read_header;
-  assign memory_read_address = read_express ? EXPRESS_BASE + 9'(express_read_pointer) : region_read;
+  assign memory_read_address = read_express ? EXPRESS_BASE + 9'(express_read_pointer) : region_fetch;
 
   // verdict offers
   // the direct paths let a verdict reach the pins one edge after the engine's verdict register
@@ -568,12 +585,15 @@ module psfp_port_buffer #(
   end
 
   // preemptable read side
+  // region_read and preempt_left count from the oldest word not yet out of the gather register, so
+  // that the region keeps every word that a flush may read again
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_state    <= READ_WAIT;
       region_read   <= PREEMPTABLE_BASE;
       preempt_left  <= 9'd0;
       preempt_first <= 1'b0;
+      preempt_held  <= 3'd0;
     end else begin
       case (read_state)
         READ_WAIT: begin
@@ -586,11 +606,6 @@ module psfp_port_buffer #(
         READ_HEADER: begin
           if (capture_header) begin
             read_state <= READ_OFFER;
-          end
-        end
-        READ_DATA: begin
-          if (read_preempt && read_eof) begin
-            read_state <= READ_WAIT;
           end
         end
         default: begin
@@ -613,10 +628,20 @@ module psfp_port_buffer #(
         end
       end
 
-      if (read_preempt) begin
-        region_read   <= region_next(region_read);
-        preempt_left  <= preempt_left - 9'd1;
+      // a preemptable beat has left the gather register
+      if (preempt_gone != 3'd0) begin
+        region_read   <= region_add(region_read, 9'(preempt_gone));
+        preempt_left  <= preempt_left - 9'(preempt_gone);
         preempt_first <= 1'b0;
+        if (preempt_left == 9'(preempt_gone)) begin
+          read_state <= READ_WAIT;
+        end
+      end
+
+      if (rd_flush) begin
+        preempt_held <= 3'd0;
+      end else begin
+        preempt_held <= preempt_held + 3'(read_preempt) - preempt_gone;
       end
     end
   end
@@ -649,11 +674,13 @@ module psfp_port_buffer #(
       slots_used   <= 4'd0;
     end else begin
       if (read_any) begin
-        beat_words   <= read_eof ? 2'd0 : beat_words + 2'd1;
+        beat_words   <= read_eof ? 2'd0 : beat_fill + 2'd1;
         beat_express <= read_express;
+      end else if (rd_flush) begin
+        beat_words <= 2'd0;
       end
       if (read_any && read_eof) begin
-        slots_used <= slots_held + 4'd4 - {2'b00, beat_words};
+        slots_used <= slots_held + 4'd4 - {2'b00, beat_fill};
       end else begin
         slots_used <= slots_held + 4'(read_any);
       end
@@ -682,7 +709,7 @@ module psfp_port_buffer #(
       issue_eof      <= read_any && read_eof;
       issue_bytes    <= read_any && read_eof ? read_bytes : 2'd0;
       issue_express  <= read_express;
-      rd_valid       <= issue_data;
+      rd_valid       <= issue_data && !rd_flush;
       rd_sof         <= issue_sof;
       rd_eof         <= issue_eof;
       rd_bytes       <= issue_bytes;
