@@ -26,6 +26,18 @@ Receive path of one port
    ``word_*`` with ``word_valid``. ``word_take`` pops it in the same cycle.
    A word accepted at edge 0 is at the head at edge 1.
 
+   The pin register also reports the word accepted at edge 0 to the request
+   unit during the cycle after that edge: ``pin_start`` for the first word of
+   an SMD-E or SMD-S mPacket, with its class and handle, and ``pin_end`` for
+   a word with ``mac_eop``, with the class of its mPacket (express for SMD-E,
+   preemptable otherwise). The request unit holds a frame from its first word
+   at the pins until the merge unit has started it and its filter entry has
+   arrived, and it holds at most two. ``mac_ready`` is also low when a start
+   accepted at this edge would make three (``lookup_room`` is high for at
+   most one frame held after the edge, ``lookup_empty`` for none). At line
+   rate no more than one is held, since the next first word comes at least
+   32 words later.
+
 ``psfp_merge``
    Takes the head word when ``word_valid`` and ``accept`` are high (edge 1 to
    edge 2 for an idle unit), decodes the SMD at ``word_sop``, runs the frame
@@ -89,15 +101,15 @@ Receive path of one port
    register for each class, the request queue, the verdict release and the
    read side.
 
-   ``accept`` is a register, high when one more word of either class, one
-   more start and one more end can be taken: at least two free words in the
-   express ring, at least two free words in the preemptable region beyond the
-   frame in reception, at most one request and at most one lookup waiting in
-   the request unit, which leaves room for the start and the end that can
-   still be on their way from the merge unit, and a free entry in each
-   descriptor queue. The request unit's part is taken from its counts alone,
-   so that no path runs from the merge unit through the request unit to
-   ``accept`` in one cycle.
+   ``accept`` is a register, high when one more word of either class and one
+   more end can be taken: at least two free words in the express ring, at
+   least two free words in the preemptable region beyond the frame in
+   reception, at most one request waiting in the request unit, which leaves
+   room for the ends that can still be on their way from the merge unit, and
+   a free entry in each descriptor queue. The request unit's part is taken
+   from its count alone, so that no path runs from the merge unit through the
+   request unit to ``accept`` in one cycle. Lookups do not take part, because
+   they are requested at the pins.
 
    Write side (SRAM port 0). A write from the merge unit goes to the SRAM at
    edge 3 (the merge's registers drive the address adder and the SRAM
@@ -108,9 +120,21 @@ Receive path of one port
    pass, bit 30 yellow, bits 10:0 the length. Header writes take cycles in
    which the merge unit writes nothing.
 
+   Lookups. Each ``pin_start`` asks the lookup unit for the frame's filter
+   entry at once (``lk_req`` level, ``lk_grant`` pulse, ``lk_resp_valid``
+   with the entry three cycles after the grant). The two lookups of a port
+   are kept in order of their first words, and the second can be granted in
+   the cycle after the first. An entry that arrives before the merge unit
+   decodes the frame's start is held as an early entry. When a second early
+   entry arrives, the older frame still waits at the lane head with at most
+   one word between its first word and the newer one. It is then a runt or
+   cut short, ends in error and needs only its meter fields, so only those
+   are kept.
+
    Reception registers. On ``start_valid`` the class's register takes the
-   handle and asks the lookup unit for the filter entry (``lk_req`` level,
-   ``lk_grant`` pulse, ``lk_resp_valid`` with the entry some cycles later).
+   handle and the entry of the oldest frame held since the pins, from the
+   early entries, from a response in the same cycle, or later from its
+   lookup. The merge unit never starts and ends one frame in the same cycle.
    On ``END_FRAME`` the frame enters the class's descriptor queue (depth
    ``QUEUE_DEPTH``) and the request queue. On ``END_KILL`` the region's
    write pointer returns to the frame's header and the request queue gets an
@@ -118,10 +142,23 @@ Receive path of one port
 
    Request queue. Four entries, in order of arrival, presented to the engine
    on ``rq_*`` with ``rq_valid``. ``rq_take`` pops the head. An entry is
-   loaded at edge 3 for a frame whose last word was accepted at edge 0, and
-   ``rq_gate_open`` is then ``gate_q[gate]``, the gate state at the pins at
-   edge 2. ``rq_kind`` is ``REQ_FRAME`` for a completed frame and
-   ``REQ_EVENT`` otherwise. ``rq_entry`` is the frame's filter entry.
+   loaded at the edge after the merge unit's end, at edge 3 for a frame
+   whose last word was accepted at edge 0 and whose words did not wait.
+   ``rq_kind`` is ``REQ_FRAME`` for a completed frame and ``REQ_EVENT``
+   otherwise. ``rq_entry`` is the frame's filter entry.
+
+   Gate bits. For every ``pin_end`` the request unit takes
+   ``gate_q[gate]`` in the cycle after edge 2, which is ``gate_state`` at
+   edge 2, with the gate of the reception register of the word's class. A
+   frame that is not a runt started at least 31 words before its last word,
+   so it is in that register with its entry by then, and a later start of
+   the class reaches the register at edge 4 at the earliest. The bits wait
+   in a queue of three, one for each word that the lane can hold. Each word
+   that the merge unit takes with ``word_eop`` pops a bit, also where no end
+   follows, and an end from such a word takes that bit as ``rq_gate_open``,
+   or the bit sampled in the same cycle when the queue is empty. An end
+   without a last word (an mPacket cut short) is an error, and the engine
+   then never reads the bit.
 
    Verdicts. ``vd_valid`` with ``vd_express`` gives the verdict of the oldest
    frame of that class that has none yet. The port offers a verdict on
@@ -175,6 +212,18 @@ Shared units
    pulse). A write goes to port 0 in a cycle in which port 1 reads no entry,
    so a lookup is held for that cycle. A read takes a port 1 cycle between
    lookups.
+
+   A lookup is granted at most 17 cycles after its first word was accepted
+   at edge 0. The word reaches the request unit at edge 1. An older lookup
+   of the same port waits behind at most seven other ports and one register
+   access, and this one behind seven more ports and one more access. The
+   table samples the address two edges after the grant, so the entry is read
+   by edge 19. ``tbl_req`` rises at least 5 edges after a ``reg_req`` that
+   rose after edge 0 (a ``clk_reg`` edge, two synchronizer flops, then the
+   decode), when that lookup has been requested. A write therefore waits
+   while any port requests a lookup, for 15 cycles at most. It then reaches
+   the table after the read, at edge 22 at the earliest when it waited the
+   full 15 cycles.
 
 ``psfp_engine`` and ``psfp_meter``
    ``gate_q`` is ``gate_state`` registered at every edge. A slot lasts four

@@ -150,6 +150,14 @@ module psfp #(
     logic [7:0]  word_handle;
     logic        word_err;
 
+    logic        pin_start;
+    logic        pin_express;
+    logic [7:0]  pin_handle;
+    logic        pin_end;
+    logic        pin_end_express;
+    logic        lookup_room;
+    logic        lookup_empty;
+
     logic        accept;
     logic        wr_valid;
     logic        wr_express;
@@ -167,29 +175,36 @@ module psfp #(
     logic [10:0] end_length;
 
     psfp_lane_rx u_lane (
-      .clk         (clk_core),
-      .rst_n       (core_rst_n),
-      .enable      (init_done),
-      .mac_valid   (mac_valid[p]),
-      .mac_ready   (mac_ready[p]),
-      .mac_data    (mac_data[16*p +: 16]),
-      .mac_sop     (mac_sop[p]),
-      .mac_eop     (mac_eop[p]),
-      .mac_odd     (mac_odd[p]),
-      .mac_smd     (mac_smd[4*p +: 4]),
-      .mac_frag    (mac_frag[2*p +: 2]),
-      .mac_handle  (mac_handle[8*p +: 8]),
-      .mac_err     (mac_err[p]),
-      .word_valid  (word_valid),
-      .word_take   (word_take),
-      .word_data   (word_data),
-      .word_sop    (word_sop),
-      .word_eop    (word_eop),
-      .word_odd    (word_odd),
-      .word_smd    (word_smd),
-      .word_frag   (word_frag),
-      .word_handle (word_handle),
-      .word_err    (word_err)
+      .clk             (clk_core),
+      .rst_n           (core_rst_n),
+      .enable          (init_done),
+      .mac_valid       (mac_valid[p]),
+      .mac_ready       (mac_ready[p]),
+      .mac_data        (mac_data[16*p +: 16]),
+      .mac_sop         (mac_sop[p]),
+      .mac_eop         (mac_eop[p]),
+      .mac_odd         (mac_odd[p]),
+      .mac_smd         (mac_smd[4*p +: 4]),
+      .mac_frag        (mac_frag[2*p +: 2]),
+      .mac_handle      (mac_handle[8*p +: 8]),
+      .mac_err         (mac_err[p]),
+      .lookup_room     (lookup_room),
+      .lookup_empty    (lookup_empty),
+      .pin_start       (pin_start),
+      .pin_express     (pin_express),
+      .pin_handle      (pin_handle),
+      .pin_end         (pin_end),
+      .pin_end_express (pin_end_express),
+      .word_valid      (word_valid),
+      .word_take       (word_take),
+      .word_data       (word_data),
+      .word_sop        (word_sop),
+      .word_eop        (word_eop),
+      .word_odd        (word_odd),
+      .word_smd        (word_smd),
+      .word_frag       (word_frag),
+      .word_handle     (word_handle),
+      .word_err        (word_err)
     );
 
     psfp_merge u_merge (
@@ -230,6 +245,14 @@ module psfp #(
       .rst_n           (core_rst_n),
       .test_mode       (test_mode),
       .accept          (accept),
+      .pin_start       (pin_start),
+      .pin_express     (pin_express),
+      .pin_handle      (pin_handle),
+      .pin_end         (pin_end),
+      .pin_end_express (pin_end_express),
+      .lookup_room     (lookup_room),
+      .lookup_empty    (lookup_empty),
+      .last_taken      (word_take && word_eop),
       .wr_valid        (wr_valid),
       .wr_express      (wr_express),
       .wr_index        (wr_index),
