@@ -25,6 +25,12 @@ module psfp_tb;
   localparam int CTL_PROBE = 10;
   localparam int CTL_LATENCY_LIMIT = 11;
   localparam int CTL_SWEEP = 12;
+  localparam int CTL_MARK = 13;
+  localparam int CTL_AFTER = 14;
+  localparam int CTL_BUS_ORDER = 15;
+
+  localparam int MARKS = 16;
+  localparam int AFTERS = 128;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_REG = 2;
@@ -207,6 +213,26 @@ module psfp_tb;
   int     evt_end [8];
   longint last_event;
   int     race_choice [256];
+
+  // anchors taken from the pins, and control entries counted from them
+  int     mark_count;
+  int     mark_frame [MARKS];
+  int     mark_anchor [MARKS];
+  bit     mark_last [MARKS];
+  bit     mark_quiet [MARKS];
+  int     after_count;
+  logic [95:0] after_entry [AFTERS];
+  int     after_anchor [AFTERS];
+  bit     after_done [AFTERS];
+
+  // order of the beats that wait when out_ready rises
+  bit     order_active;
+  bit     order_skip;
+  int     order_left [8];
+  logic [7:0] order_waiting [8];
+  int     order_express;
+  int     order_early;
+  int     order_turns;
 
   // output timing
   bit     beat_new;
@@ -397,6 +423,32 @@ module psfp_tb;
       end
       if (int'(ctl_mem[i][51:48]) == CTL_END) begin
         watchdog = longint'($signed(ctl_mem[i][95:64])) + longint'(ctl_mem[i][47:32]) * 256;
+      end
+    end
+
+    // marks, and entries counted from anchors, which carry the kind that
+    // runs in bits 43:40
+    for (int i = 1; i <= ctl_count; i++) begin
+      if (int'(ctl_mem[i][51:48]) == CTL_MARK && mark_count < MARKS) begin
+        mark_frame[mark_count] = int'(ctl_mem[i][31:0]);
+        mark_anchor[mark_count] = int'(ctl_mem[i][35:32]);
+        mark_last[mark_count] = ctl_mem[i][36];
+        mark_quiet[mark_count] = ctl_mem[i][37];
+        mark_count++;
+      end else if (int'(ctl_mem[i][51:48]) == CTL_MARK) begin
+        fail($sformatf("control entry %0d: more than %0d marks", i, MARKS));
+        break;
+      end
+      if (int'(ctl_mem[i][51:48]) == CTL_AFTER && after_count < AFTERS) begin
+        after_entry[after_count] = ctl_mem[i];
+        after_entry[after_count][51:48] = ctl_mem[i][43:40];
+        after_entry[after_count][47:32] = '0;
+        after_anchor[after_count] = int'(ctl_mem[i][35:32]);
+        after_done[after_count] = 1'b0;
+        after_count++;
+      end else if (int'(ctl_mem[i][51:48]) == CTL_AFTER) begin
+        fail($sformatf("control entry %0d: more than %0d entries counted from anchors", i, AFTERS));
+        break;
       end
     end
 
@@ -595,6 +647,128 @@ module psfp_tb;
     end
   endtask
 
+  // anchor at the first or last word of a frame's mPacket
+  task automatic take_mark(int frame, bit first, bit last);
+    for (int i = 0; i < mark_count; i++) begin
+      if (!mark_quiet[i] && mark_frame[i] == frame && (mark_last[i] ? last : first) &&
+          !anchor_valid[mark_anchor[i]]) begin
+        anchor[mark_anchor[i]] = cycle;
+        anchor_valid[mark_anchor[i]] = 1'b1;
+        if (trace) begin
+          $display("%t edge %0d: anchor %0d at the %s word of frame %0d", $realtime, cycle - t0, mark_anchor[i],
+                   mark_last[i] ? "last" : "first", frame);
+        end
+      end
+    end
+  endtask
+
+  // nothing left of the frames before `first`
+  function automatic bit quiet(int first);
+    for (int c = 0; c < 16; c++) begin
+      if (ctx_state[c] != IDLE || held[c] != 0 ||
+          (ctx_ptr[c] < ctx_end[c] && int'(exp_mem[ctx_ptr[c]][15:0]) < first)) begin
+        return 1'b0;
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      if ((evt_ptr[p] < evt_end[p] && int'(evt_mem[evt_ptr[p]][63:48]) < first) ||
+          (lane_ptr[p] < lane_end[p] && int'(lane_mem[lane_ptr[p]][75:60]) < first)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // anchors at quiet points, and the entries counted from anchors
+  task automatic run_after();
+    for (int i = 0; i < mark_count; i++) begin
+      if (mark_quiet[i] && !anchor_valid[mark_anchor[i]] && cycle >= t0 && quiet(mark_frame[i])) begin
+        anchor[mark_anchor[i]] = cycle;
+        anchor_valid[mark_anchor[i]] = 1'b1;
+        $display("anchor %0d at edge %0d: frames before %0d are out", mark_anchor[i], cycle - t0, mark_frame[i]);
+      end
+    end
+    for (int i = 0; i < after_count; i++) begin
+      if (!after_done[i] && anchor_valid[after_anchor[i]] &&
+          cycle >= anchor[after_anchor[i]] + longint'($signed(after_entry[i][95:64]))) begin
+        run_control(after_entry[i]);
+        after_done[i] = 1'b1;
+      end
+    end
+  endtask
+
+  // from this edge on, the beat on offer goes first and then every express
+  // beat that waits, the ports in turn, before any other beat. The case
+  // holds out_ready low here and has every word of those beats inside.
+  task automatic order_begin();
+    int c;
+    int left;
+    order_skip = out_valid && !out_ready;
+    order_express = 0;
+    order_early = 0;
+    order_turns = 0;
+    left = 0;
+    for (int p = 0; p < 8; p++) begin
+      c = p * 2 + 1;
+      order_left[p] = 0;
+      order_waiting[p] = '0;
+      if (ctx_ptr[c] < ctx_end[c] && ctx_state[c] != WAIT_VERDICT) begin
+        order_left[p] = (int'(exp_mem[ctx_ptr[c]][50:40]) - (ctx_state[c] == BEATS ? ctx_offset[c] : 0) + 15) / 16;
+      end
+      left += order_left[p];
+    end
+    $display("bus order from edge %0d: %0d express beats wait%s", cycle - t0, left,
+             order_skip ? $sformatf(" behind a %s beat of port %0d", out_express ? "express" : "preemptable",
+                                    out_port) : "");
+    order_active = left > 0;
+  endtask
+
+  task automatic order_beat(int port, bit express);
+    int left;
+    bit offered;
+    if (!order_active) begin
+      return;
+    end
+    offered = order_skip;
+    order_skip = 1'b0;
+    left = 0;
+    for (int p = 0; p < 8; p++) begin
+      left += order_left[p];
+    end
+    if (!express && !offered) begin
+      order_early++;
+      if (order_early == 1) begin
+        fail($sformatf("bus order: preemptable beat of port %0d while %0d express beats wait", port, left));
+      end
+      return;
+    end
+    if (!express || order_left[port] == 0) begin
+      return;
+    end
+    if (order_waiting[port] != 0 && !offered) begin
+      order_turns++;
+      if (order_turns == 1) begin
+        fail($sformatf("bus order: express beat of port %0d before ports %08b had their turn", port,
+                       order_waiting[port]));
+      end
+    end
+    order_left[port]--;
+    order_express++;
+    for (int p = 0; p < 8; p++) begin
+      order_waiting[p][port] = 1'b0;
+      order_waiting[port][p] = p != port && order_left[p] > 0;
+    end
+    if (left == 1) begin
+      order_active = 1'b0;
+      $display("bus order: %0d express beats, %0d other beats among them, %0d out of turn", order_express,
+               order_early, order_turns);
+      if (order_early > 0 || order_turns > 0) begin
+        fail($sformatf("bus order: %0d preemptable beats went before express beats, %0d express beats out of turn",
+                       order_early, order_turns));
+      end
+    end
+  endtask
+
   task automatic take_beat(int port, bit express, bit sof, bit eof, int bytes, logic [127:0] data);
     int c;
     logic [127:0] entry;
@@ -609,6 +783,7 @@ module psfp_tb;
     bit may_drop;
     c = port * 2 + int'(express);
     beats_seen++;
+    order_beat(port, express);
     if (!eof && bytes != 0) begin
       fail($sformatf("port %0d: out_bytes %0d on a beat without out_eof", port, bytes));
     end
@@ -779,6 +954,7 @@ module psfp_tb;
       end
       CTL_END: end_seen = 1'b1;
       CTL_LATENCY_LIMIT: latency_limit = value[0];
+      CTL_BUS_ORDER: order_begin();
       default: ;
     endcase
   endtask
@@ -914,6 +1090,7 @@ module psfp_tb;
         if (word_index[p] < 1024) begin
           express_accept[p][word_index[p]] = cycle;
         end
+        take_mark(frame, word_index[p] == 0, word_index[p] == count - 1);
         word_index[p]++;
         if (word_index[p] == count) begin
           if (!header[89]) begin
@@ -971,6 +1148,9 @@ module psfp_tb;
         run_control(ctl_mem[ctl_ptr]);
         ctl_ptr++;
       end
+    end
+    if (t0_valid) begin
+      run_after();
     end
 
     // lanes: next words

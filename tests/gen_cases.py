@@ -28,6 +28,9 @@ CTL_END = 9
 CTL_PROBE = 10
 CTL_LATENCY_LIMIT = 11
 CTL_SWEEP = 12
+CTL_MARK = 13
+CTL_AFTER = 14
+CTL_BUS_ORDER = 15
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -977,7 +980,8 @@ def run_preemption(seed):
 
 def run_backpressure(seed):
     """Long preemptable frames with short ones behind them, dropped frames
-    and express frames, while out_ready is held low or toggles."""
+    and express frames, while out_ready is held low or toggles, and once
+    all of that is out, words that wait inside the block."""
     case = Case("backpressure", seed, slot_window=(2, 100000))
     for port in range(8):
         case.filter(0xA0 + port)
@@ -1041,7 +1045,148 @@ def run_backpressure(seed):
     runt_burst(case, max(case.free) + 20, 30, False)
 
     case.end += 400
+    held_buffer(case, case.end + 400)
     case.finish()
+
+
+class Anchored:
+    """Traffic that the bench starts from anchor 1, the first edge at which
+    every output of the frames before it has been seen. The model places
+    that edge at `start`. Anchors 2 and up are taken from words of frames
+    at the pins."""
+
+    def __init__(self, case, start):
+        self.case = case
+        self.start = start
+        self.next_anchor = 2
+        case.control(start, CTL_MARK, case.next_frame, 1 | 1 << 5)
+
+    def send(self, call, *args, **kw):
+        before = [len(lane) for lane in self.case.lanes]
+        result = call(*args, **kw)
+        for lane, count in zip(self.case.lanes, before):
+            for mp in lane[count:]:
+                mp["base"] = 1
+                mp["time"] -= self.start
+        return result
+
+    def control(self, time, kind, value=0, anchor=1, origin=None):
+        """Control entry `kind` at `time`, which the bench counts from the
+        anchor and the model from `origin`."""
+        origin = self.start if origin is None else origin
+        self.case.control(time - origin, CTL_AFTER, value,
+                          anchor | kind << 8)
+        self.case.end = max(self.case.end, time)
+
+    def gate(self, edge, value, anchor=1, origin=None):
+        self.control(edge - 1, CTL_GATE, value, anchor, origin)
+        self.case.stim.gates.append((edge, value))
+
+    def ready(self, time, mode):
+        self.control(time, CTL_READY, mode)
+
+    def write(self, addr, data, time, anchor=1, origin=None):
+        origin = self.start if origin is None else origin
+        self.case.write(addr, data, time - origin, base=anchor,
+                        window=(time, time + ACCESS_WINDOW + 10))
+        self.case.end = max(self.case.end, time + ACCESS_SPAN)
+
+    def mark(self, mp, last=True):
+        """A new anchor at the first or last word of `mp`, with the model's
+        edge of that word."""
+        anchor = self.next_anchor
+        if anchor > 15:
+            raise ValueError(f"{self.case.name}: more than 15 anchors")
+        self.next_anchor += 1
+        self.case.control(mp.first, CTL_MARK, mp.frame,
+                          anchor | int(last) << 4)
+        return anchor, mp.last if last else mp.first
+
+
+def held_buffer(case, start):
+    """Words that wait inside the block while out_ready is low. The gate
+    bit and the filter entry of a frame still belong to the edges at which
+    its words were taken at the pins, and the express beats that wait go
+    before the preemptable ones."""
+    block = Anchored(case, start)
+    base = case.stim.gate_at(start)
+    closed = base & ~(1 << 9)
+    for handle in range(10):
+        case.filter(handle)
+    block.ready(start, READY_LOW)
+
+    # every port holds a preemptable frame with its verdict sent and an
+    # express frame received whole
+    time = start + 50
+    for port in range(8):
+        block.send(case.preempt, port, 204, port, start=time + port)
+    time = max(case.free) + 100
+    for port in range(8):
+        block.send(case.express, port, 154, port, start=time + port)
+    time = max(case.free) + 100
+    block.control(time, CTL_BUS_ORDER)
+    block.ready(time, READY_HIGH)
+    block.ready(time + 600, READY_LOW)
+    time += 700
+
+    # frames on gate 9 whose last word is taken at the pins as the express
+    # ring or the preemptable region fills; the preemptable leads put that
+    # fill in the last words of the frame
+    block.write(1, filter_entry(gate=9, gate_en=True), time)
+    time += ACCESS_SPAN
+    port = 4
+    for lead, express, length, change, opens in (
+            ([("express", 64)], True, 224, 3, True),
+            ([("express", 64), ("verify", 64)], True, 224, 3, True),
+            ([("express", 64), ("preempt", 800), ("preempt", 745)], False,
+             224, 3, True),
+            ([("express", 128)], True, 160, 3, True),
+            ([("express", 64), ("preempt", 800), ("preempt", 697)], False,
+             272, 3, True),
+            ([("express", 64)], True, 224, 20, True),
+            ([("express", 64)], True, 224, 3, False)):
+        block.gate(time, closed if opens else base)
+        at = time + 20
+        for kind, size in lead:
+            if kind == "verify":
+                block.send(case.verify, port, start=at)
+            elif kind == "express":
+                block.send(case.express, port, size, 2, start=at)
+            else:
+                block.send(case.preempt, port, size, 2, start=at)
+            at = None
+        if express:
+            mp = block.send(case.express, port, length, 1)
+        else:
+            frame, mp = block.send(case.preempt, port, length, 1)
+        anchor, edge = block.mark(mp)
+        block.gate(edge + change, base if opens else closed, anchor, edge)
+        block.ready(edge + 400, READY_HIGH)
+        block.ready(edge + 1600, READY_LOW)
+        time = edge + 1700
+
+    # entry 5 written while the second frame waits inside the block, long
+    # after its first word was taken at the pins; the preemptable leads step
+    # the fill of the preemptable region across the second frame's first
+    # words
+    port = 2
+    for lead in (0, 1496, 1504, 1512, 1520, 1528):
+        if lead:
+            block.send(case.preempt, port, lead, 2, start=time)
+            block.send(case.preempt, port, 284, 9)
+            frame, mp = block.send(case.preempt, port, 204, 5)
+        else:
+            block.send(case.express, port, 284, 9, start=time)
+            mp = block.send(case.express, port, 204, 5)
+        anchor, first = block.mark(mp, last=False)
+        block.write(5, filter_entry(max_sdu=0, sdu_en=True), first + 300,
+                    anchor, first)
+        block.ready(first + 2300, READY_HIGH)
+        time = first + 3000
+        block.write(5, filter_entry(), time)
+        block.ready(time + ACCESS_SPAN, READY_LOW)
+        time += ACCESS_SPAN + 100
+    block.ready(time, READY_HIGH)
 
 
 def runt_burst(case, start, count, whole_frames):
