@@ -380,7 +380,10 @@ module psfp_tb;
     reg_write <= 1'b0;
     reg_addr <= '0;
     reg_wdata <= '0;
-    scan_en = 1'b0;
+    // scan_en opens the merge unit's clock gate for the power-on reset. A
+    // random start can hold the gate shut with the reset already low, and the
+    // simulator then never applies the reset to the flops behind it.
+    scan_en = 1'b1;
     test_mode = 1'b0;
     scan_in = '0;
 
@@ -454,6 +457,7 @@ module psfp_tb;
 
     // both resets at their minimum length from the start state
     #(120.0 + 7.3);
+    scan_en = 1'b0;
     rst_core_n = 1'b1;
     rst_reg_n = 1'b1;
     core_in_reset = 1'b0;

@@ -1107,7 +1107,9 @@ def held_buffer(case, start):
     """Words that wait inside the block while out_ready is low. The gate
     bit and the filter entry of a frame still belong to the edges at which
     its words were taken at the pins, and the express beats that wait go
-    before the preemptable ones."""
+    before the preemptable ones. Runts then end while their lookups wait,
+    and each port ends its express traffic with a frame whose end marker no
+    later express word pushes out."""
     block = Anchored(case, start)
     base = case.stim.gate_at(start)
     closed = base & ~(1 << 9)
@@ -1186,7 +1188,45 @@ def held_buffer(case, start):
         block.write(5, filter_entry(), time)
         block.ready(time + ACCESS_SPAN, READY_LOW)
         time += ACCESS_SPAN + 100
-    block.ready(time, READY_HIGH)
+
+    # the gate case on the other seven ports at once. A frame of port 4 takes
+    # the output register first, so that every port of the group holds the
+    # same words in its gather unit and has its last word taken at the pins
+    # in the same edge.
+    block.gate(time, closed)
+    block.send(case.express, 4, 64, 0, start=time + 20)
+    for port in range(8):
+        if port != 4:
+            block.send(case.express, port, 64, 2, start=time + 60)
+            last = block.send(case.express, port, 208, 1)
+    anchor, edge = block.mark(last)
+    block.gate(edge + 3, base, anchor, edge)
+    block.ready(edge + 100, READY_HIGH)
+    time = edge + 500
+
+    # an express runt and a preemptable runt back to back on every port,
+    # which end while their lookups wait. A frame of port 1 alone ahead of
+    # them puts port 1 last in the lookup round robin, and the second turn
+    # swaps the lookup slots of its runts.
+    for turn in range(2):
+        block.send(case.express, 1, 64, 0, start=time)
+        time = case.free[1] + 20
+        for port in range(8):
+            block.send(case.send, port, SMD_E, case.data(2), start=time,
+                       pace="full")
+            block.send(case.send, port, SMD_S[0], case.data(2), gap=0,
+                       pace="full")
+        time = max(case.free) + 100
+
+    # express frames past 1,536 bytes, too long on the even ports and cut
+    # short by mac_sop on the odd ones
+    for port in range(8):
+        if port % 2:
+            block.send(case.express, port, 1538, 0, cut=True,
+                       start=time + port)
+            block.send(case.verify, port, gap=2)
+        else:
+            block.send(case.express, port, 1538, 0, start=time + port)
 
 
 def runt_burst(case, start, count, whole_frames):
