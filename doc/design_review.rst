@@ -112,11 +112,24 @@ Cases cover B1 to B7. B8 and B9 concern figures of the documents, which
        update the meter with length zero.
      - ``test=meter`` (frames failing a check on a shared meter)
    * - S4
-     - An asynchronous core reset during a table write could change the
-       SRAM's address while its write was enabled.
+     - ``rst_core_n`` fell just before an edge at which the meter write
+       flops load a write (S+4 for word 2 of a frame's meter, and every
+       other write of frame, refresh and register slots). The write flops
+       have no reset, but their D inputs are decoded from the slot stages
+       and meter commands, which the core reset cleared asynchronously.
+       Over paths of different depth the edge could load a write enable of
+       1 with address and data bits from two writes, and the SRAM wrote that
+       word, possibly into another meter's rates or burst sizes, which no
+       update rewrites.
      - high
-     - The flops that drive the filter and meter tables have no reset.
-     - ``make check-table-inputs`` on the synthesized netlist; ``test=resets``
+     - The flops that drive the filter and meter tables have no reset, and
+       the state that their D inputs are decoded from is reset
+       synchronously, one ``clk_core`` edge after the core reset, so each
+       write is a whole word or none.
+     - ``make check-table-inputs`` on the synthesized netlist, which also
+       rejects an asynchronous reset or set on any flop ahead of a write
+       flop's D input, and ``make check-table-inputs-bad`` with a bad
+       netlist for each rule; ``test=resets``
    * - S5
      - After a core reset the time counter restarted while the stored
        timestamps stayed, which credited a burst wrongly.

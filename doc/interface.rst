@@ -94,7 +94,9 @@ begun is finished inside the core, and its acknowledge is discarded. After
 the release the register side waits until the core is idle before it takes
 the next request. The core keeps working during a register reset.
 
-The filter and meter tables keep their contents through either reset.
+The filter and meter tables keep their contents through either reset. A
+core reset that cuts a meter's slot leaves each word of that meter as it was
+before the slot or as the slot wrote it.
 
 MAC lanes
 ---------

@@ -161,10 +161,19 @@ sign-off read copies of the views that hold those pins to 0.5 ns, the views'
 own default limit. Their pins are on met3 and met4 and
 they block met1 to met4, so every signal passes between them.
 
-The flops that drive the filter and meter tables have no reset. An
-asynchronous core reset therefore never changes an address, write data or
-write enable between clock edges, and the tables keep their contents through
-either reset.
+The flops that drive the write ports of the filter and meter tables have no
+reset, and no flop whose output reaches their D inputs has an asynchronous
+reset or set. The state that the writes are decoded from is reset
+synchronously, by a flop that samples ``core_rst_n`` at each ``clk_core``
+edge (the engine's slot stages and meter commands, the register port's filter
+request), or has no reset and is cleared while no filter request is up (the
+lookup's taken flag, write wait and copy of the lookup requests). A core reset therefore changes the
+write inputs only at clock edges. At the first two edges after it is
+asserted, the write flops can still load a write of the slot or access in
+progress, each time one whole word, and never a word mixed from two writes.
+The tables keep their contents through either reset. ``make
+check-table-inputs`` holds the synthesized netlist to this, from each write
+pin through its flop to the flops behind that flop's D input.
 
 Clocks and resets
 -----------------
@@ -238,8 +247,8 @@ synchronizer in its own domain. The core reset is also synchronized into
 ``clk_reg`` so that the register side can withdraw an access that the core
 will not finish. The minimum reset length of three ``clk_reg`` cycles covers
 that synchronizer (two ``clk_reg`` edges) with one edge of margin, and nine
-``clk_core`` edges, more than the core's two-flop synchronizer and the one
-edge that the table-driving flops need to leave their write state.
+``clk_core`` edges, more than the core's two-flop synchronizer and the three
+edges that the table-driving flops need to leave their write state.
 
 After a core reset the engine runs one refresh slot for each of the 128
 meters without credit, 512 cycles, before the lanes open. The time counter

@@ -38,6 +38,7 @@ module psfp_engine
 
   logic [15:0] time_next;
 
+  logic        slot_rst_n;
   logic [4:0]  stage;
   logic        busy;
   logic        start;
@@ -138,8 +139,15 @@ module psfp_engine
   // slot pipeline, stage[k] high in cycle S+k of a slot started at S
   assign busy = |stage[2:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The slot state that decodes the meter table writes is reset
+  // synchronously, an edge after rst_n falls, so that a core reset can
+  // change the table write inputs only at a clock edge.
+  always_ff @(posedge clk) begin
+    slot_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!slot_rst_n) begin
       stage <= '0;
     end else begin
       stage <= {stage[3:0], start};
@@ -303,14 +311,21 @@ module psfp_engine
       slot_frame <= 1'b0;
       slot_event <= 1'b0;
       slot_mtr <= 1'b0;
+    end else if (start) begin
+      slot_frame <= take_frame & (pick_kind == REQ_FRAME);
+      slot_event <= take_frame & (pick_kind == REQ_EVENT);
+      slot_mtr <= ~take_frame & special_mtr;
+    end
+  end
+
+  // meter commands
+  always_ff @(posedge clk) begin
+    if (!slot_rst_n) begin
       slot_update <= 1'b0;
       slot_init <= 1'b0;
       slot_read <= 1'b0;
       slot_write <= 1'b0;
     end else if (start) begin
-      slot_frame <= take_frame & (pick_kind == REQ_FRAME);
-      slot_event <= take_frame & (pick_kind == REQ_EVENT);
-      slot_mtr <= ~take_frame & special_mtr;
       slot_update <= take_frame ? ((pick_kind == REQ_FRAME) & pick_entry[FLT_METER_EN])
                                 : (special_refresh | (special_mtr & mtr_write));
       slot_init <= ~take_frame & special_init;

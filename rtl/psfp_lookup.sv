@@ -30,6 +30,7 @@ module psfp_lookup
   logic        tbl_pending;
   logic [3:0]  write_wait;
   logic        write_due;
+  logic        lookups_seen;
 
   logic        read_en;
   logic [7:0]  read_addr;
@@ -76,36 +77,39 @@ module psfp_lookup
 
   // A register access takes the table for one cycle and holds the lookups,
   // so a write never meets a read in the same cycle. A write also waits
-  // while lookups are requested, for 15 cycles at most, so that a frame whose
-  // first word came before reg_req rose reads the old entry. Its lookup is
-  // requested before tbl_req rises and granted within 17 cycles of that word,
-  // and tbl_req rises 5 cycles after the word at the earliest.
-  assign write_due = ~(|lk_req) | (&write_wait);
+  // while lookups were requested at the last edge, for 15 cycles at most, so
+  // that a frame whose first word came before reg_req rose reads the old
+  // entry. Its lookup is requested 2 cycles after that word, seen here a cycle
+  // later, and granted within 17 cycles of the word, and tbl_req rises 5
+  // cycles after the word at the earliest.
+  assign write_due = ~lookups_seen | (&write_wait);
   assign tbl_pending = tbl_req & ~tbl_taken & (~tbl_write | write_due);
   assign lk_grant = tbl_pending ? 8'b0 : port_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_port <= 3'd7;
-      tbl_taken <= 1'b0;
-      write_wait <= '0;
-    end else begin
-      if (|lk_grant) begin
-        last_port <= pick_port;
-      end
-
-      if (tbl_pending) begin
-        tbl_taken <= 1'b1;
-      end else if (~tbl_req) begin
-        tbl_taken <= 1'b0;
-      end
-
-      if (~tbl_req | tbl_taken) begin
-        write_wait <= '0;
-      end else if (~write_due) begin
-        write_wait <= write_wait + 4'd1;
-      end
+    end else if (|lk_grant) begin
+      last_port <= pick_port;
     end
+  end
+
+  // tbl_taken, the write wait and the lookups seen feed the table write enable, so they have no reset.
+  // tbl_req stays low through a core reset and clears the first two.
+  always_ff @(posedge clk) begin
+    if (tbl_pending) begin
+      tbl_taken <= 1'b1;
+    end else if (~tbl_req) begin
+      tbl_taken <= 1'b0;
+    end
+
+    if (~tbl_req | tbl_taken) begin
+      write_wait <= '0;
+    end else if (~write_due) begin
+      write_wait <= write_wait + 4'd1;
+    end
+
+    lookups_seen <= |lk_req;
   end
 
   // table inputs

@@ -55,6 +55,7 @@ module psfp_regs
   logic        cross_ack;
   logic        dropped;
   logic        issued;
+  logic        table_rst_n;
   logic        access_write;
   logic [11:0] access_addr;
   logic [31:0] access_wdata;
@@ -154,7 +155,6 @@ module psfp_regs
       cross_ack <= 1'b0;
       dropped <= 1'b0;
       issued <= 1'b0;
-      tbl_req <= 1'b0;
       mtr_req <= 1'b0;
     end else begin
       case (core_state)
@@ -186,11 +186,9 @@ module psfp_regs
           end
           if (~issued & init_done) begin
             issued <= 1'b1;
-            tbl_req <= to_filter;
             mtr_req <= to_meter;
           end
           if (tbl_ack | mtr_ack) begin
-            tbl_req <= 1'b0;
             mtr_req <= 1'b0;
             if (dropped | ~req_seen) begin
               core_state <= CORE_IDLE;
@@ -207,6 +205,24 @@ module psfp_regs
           end
         end
       endcase
+    end
+  end
+
+  // The filter table write enable is decoded from tbl_req, so tbl_req is
+  // reset synchronously, an edge after core_rst_n falls.
+  always_ff @(posedge clk_core) begin
+    table_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!table_rst_n) begin
+      tbl_req <= 1'b0;
+    end else if (core_state == CORE_TABLE) begin
+      if (tbl_ack | mtr_ack) begin
+        tbl_req <= 1'b0;
+      end else if (~issued & init_done) begin
+        tbl_req <= to_filter;
+      end
     end
   end
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Trace the write-port inputs of the filter and meter table SRAMs to the flops that drive them."""
+"""Trace the write-port inputs of the filter and meter table SRAMs to the flops that drive them, and the
+D inputs of those flops to the flops behind them."""
 
 import argparse
 import bisect
@@ -25,6 +26,8 @@ class Cell:
         self.buses = {}
         self.power = set()
         self.async_pins = []
+        self.next_state = []
+        self.test_next_state = []
 
     def inputs(self):
         return [pin for pin, direction in self.directions.items() if direction == "input"]
@@ -124,6 +127,15 @@ def read_liberty(path, cells):
                 if attribute and attribute.group(1) in ("clear", "preset"):
                     cell = cells[stack[1][1]]
                     cell.async_pins += re.findall(r"[A-Za-z_]\w*", attribute.group(2))
+                elif attribute and attribute.group(1) == "next_state":
+                    cell = cells[stack[1][1]]
+                    cell.next_state += re.findall(r"[A-Za-z_]\w*", attribute.group(2))
+            elif (len(stack) == 4 and stack[3][0] == "ff" and stack[2][0] == "test_cell"
+                  and stack[1][0] == "cell"):
+                # the functional view of a scan flop leaves out its scan data and enable
+                attribute = LIBERTY_ATTRIBUTE.match(line)
+                if attribute and attribute.group(1) == "next_state":
+                    cells[stack[1][1]].test_next_state += re.findall(r"[A-Za-z_]\w*", attribute.group(2))
         if closes > len(stack):
             raise InputError(f"{path}:{number}: unbalanced braces")
         del stack[len(stack) - closes:]
@@ -389,6 +401,8 @@ class Tracer:
         self.loose = {}
         self.memo = {}
         self.active = set()
+        self.named = {instance.name: instance for instance in netlist.instances}
+        self.cones = {}
 
         for name, direction in netlist.ports.items():
             if direction == "output":
@@ -479,6 +493,24 @@ class Tracer:
         self.memo[bit] = found
         return found
 
+    def cone(self, name):
+        if name in self.cones:
+            return self.cones[name]
+        instance = self.named[name]
+        cell = self.cells[instance.master]
+        names = cell.test_next_state or cell.next_state
+        pins = [pin for pin in dict.fromkeys(names) if cell.directions.get(pin) == "input"]
+        if not pins:
+            raise InputError(f"flop {name} ({cell.name}) has no next-state input in its Liberty view")
+        found = set()
+        for pin in pins:
+            net = instance.connections.get(pin, {}).get(pin)
+            if net is None:
+                raise InputError(f"input {pin} of flop {name} is not connected")
+            found |= self.sources(net, f"{name}/{pin}")
+        self.cones[name] = found
+        return found
+
 
 def count(number, noun):
     return f"{number} {noun}" + ("" if number == 1 else "s")
@@ -514,10 +546,23 @@ def main():
 
         failures = []
         flops = set()
+        cone_flops = set()
         ports = set()
         ties = set()
         constants = set()
         pins = 0
+
+        def tally(kind, name):
+            if kind == "port":
+                ports.add(name)
+            elif kind == "tie":
+                ties.add(name)
+            elif kind == "constant":
+                constants.add(name)
+            else:
+                return False
+            return True
+
         for table in tables:
             cell = cells[table.master]
             for pin in WRITE_PINS:
@@ -529,20 +574,28 @@ def main():
                         raise InputError(f"{pin_name} is not connected")
                     pins += 1
                     for kind, name, master in sorted(tracer.sources(connected[pin_bit], pin_name)):
-                        if kind == "flop":
-                            flops.add(name)
-                            for async_pin in cells[master].async_pins:
-                                failures.append(f"FAIL {pin_name}: flop {name} ({master}) "
-                                                f"has asynchronous pin {async_pin}")
-                        elif kind == "port":
-                            ports.add(name)
-                        elif kind == "tie":
-                            ties.add(name)
-                        elif kind == "constant":
-                            constants.add(name)
-                        else:
-                            failures.append(f"FAIL {pin_name}: source {name} ({master}) "
-                                            f"is neither a flop, a port nor a tie cell")
+                        if kind != "flop":
+                            if not tally(kind, name):
+                                failures.append(f"FAIL {pin_name}: source {name} ({master}) "
+                                                f"is neither a flop, a port nor a tie cell")
+                            continue
+                        flops.add(name)
+                        for async_pin in cells[master].async_pins:
+                            failures.append(f"FAIL {pin_name}: flop {name} ({master}) "
+                                            f"has asynchronous pin {async_pin}")
+
+                        # D cone of the driving flop
+                        for cone_kind, cone_name, cone_master in sorted(tracer.cone(name)):
+                            if cone_kind != "flop":
+                                if not tally(cone_kind, cone_name):
+                                    failures.append(f"FAIL {pin_name}: D cone of flop {name} ({master}) reaches "
+                                                    f"{cone_name} ({cone_master}), which is neither a flop, "
+                                                    f"a port nor a tie cell")
+                                continue
+                            cone_flops.add(cone_name)
+                            for async_pin in cells[cone_master].async_pins:
+                                failures.append(f"FAIL {pin_name}: D cone of flop {name} ({master}) holds "
+                                                f"flop {cone_name} ({cone_master}) with asynchronous pin {async_pin}")
     except InputError as error:
         print(f"ERROR {error}")
         return 2
@@ -553,8 +606,9 @@ def main():
     port_list = f" ({', '.join(sorted(ports))})" if ports else ""
     constant_list = f", constants {' and '.join(sorted(constants))}" if constants else ""
     print(f"PASS table inputs: {pins} write-port pins of {tables[0].name} and {tables[1].name} "
-          f"come from {count(len(flops), 'flop')} without asynchronous reset or set, "
-          f"{count(len(ports), 'port')}{port_list} and {count(len(ties), 'tie cell')}{constant_list}")
+          f"come from {count(len(flops), 'flop')} whose D cones hold {count(len(cone_flops), 'flop')}, "
+          f"none with asynchronous reset or set, and from {count(len(ports), 'port')}{port_list} "
+          f"and {count(len(ties), 'tie cell')}{constant_list}")
     return 0
 
 

@@ -7,18 +7,27 @@ TABLE_INPUTS = $(CHECKS_PYTHON) scripts/check_table_inputs.py
 check-table-inputs: $(BUILD)/synth/psfp.v
 	$(TABLE_INPUTS) --netlist $<
 
-# The bad netlist feeds one meter table address bit from a flop with a core reset through a buffer,
-# and the check must name exactly that pin and flop and nothing else.
-TABLE_INPUTS_BAD_LINE = FAIL u_engine.u_meter.u_table.u_macro/addr0[3]: flop u_engine.u_meter.write_addr[3]$$_DFF_PN0_ (sky130_fd_sc_hd__dfrtp_1) has asynchronous pin RESET_B
+# Each bad netlist must be rejected with exactly its line and no other. The first feeds one meter table
+# address bit from a flop with a core reset through a buffer. The second feeds the meter table write
+# enable from a flop without reset whose D input is decoded from a slot flag with a core reset, and an
+# address bit from a scan flop whose scan input comes from a flop with a core reset, which the check must
+# pass over.
+TABLE_INPUTS_LINE_table_inputs_bad = FAIL u_engine.u_meter.u_table.u_macro/addr0[3]: flop u_engine.u_meter.write_addr[3]$$_DFF_PN0_ (sky130_fd_sc_hd__dfrtp_1) has asynchronous pin RESET_B
+TABLE_INPUTS_LINE_table_inputs_cone_bad = FAIL u_engine.u_meter.u_table.u_macro/csb0: D cone of flop u_engine.u_meter.write_en$$_DFF_P_ (sky130_fd_sc_hd__dfxtp_1) holds flop u_engine.slot_update$$_DFFE_PP0P_ (sky130_fd_sc_hd__dfrtp_1) with asynchronous pin RESET_B
+
+define TABLE_INPUTS_REJECT
+status=0; $(TABLE_INPUTS) --netlist tests/cases/$(1).v > $(CHECKS_DIR)/$(1).txt || status=$$?; \
+  cat $(CHECKS_DIR)/$(1).txt; \
+  test $$status -eq 1 && test "$$(grep -c '^FAIL' $(CHECKS_DIR)/$(1).txt)" -eq 1 \
+  && grep -qxF '$(TABLE_INPUTS_LINE_$(1))' $(CHECKS_DIR)/$(1).txt \
+  || { echo "bad table inputs ($(1)) not rejected (exit $$status)"; exit 1; }
+endef
 
 check-table-inputs-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; $(TABLE_INPUTS) --netlist tests/cases/table_inputs_bad.v > $(CHECKS_DIR)/table_inputs_bad.txt || status=$$?; \
-	  cat $(CHECKS_DIR)/table_inputs_bad.txt; \
-	  test $$status -eq 1 && test "$$(grep -c '^FAIL' $(CHECKS_DIR)/table_inputs_bad.txt)" -eq 1 \
-	  && grep -qxF '$(TABLE_INPUTS_BAD_LINE)' $(CHECKS_DIR)/table_inputs_bad.txt \
-	  || { echo "bad table inputs not rejected (exit $$status)"; exit 1; }
-	@echo "table input check: bad netlist rejected"
+	@$(call TABLE_INPUTS_REJECT,table_inputs_bad)
+	@$(call TABLE_INPUTS_REJECT,table_inputs_cone_bad)
+	@echo "table input check: both bad netlists rejected"
 
 # figures that the specification gives in more than one place: the frame-rate bound (design review
 # B8) and the core and areas of revision B's Area section (B9); nine 2 KB SRAMs and one 1 KB SRAM

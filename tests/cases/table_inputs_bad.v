@@ -1,15 +1,17 @@
-module psfp(clk_core, rst_core_n, test_mode);
+module psfp(clk_core, rst_core_n, test_mode, reg_write, reg_addr);
   input clk_core;
   input rst_core_n;
   input test_mode;
+  input reg_write;
+  input reg_addr;
   wire tie_low;
   wire tie_high;
+  wire \u_regs.access_write ;
+  wire \u_regs.access_addr[3] ;
   wire \u_lookup.write_en ;
-  wire \u_lookup.write_en_next ;
   wire \u_lookup.chip_select ;
   wire \u_engine.u_meter.write_en ;
   wire \u_engine.u_meter.write_addr[3] ;
-  wire \u_engine.u_meter.write_addr_next[3] ;
   wire address_bit;
   wire [31:0] filter_read;
   wire [31:0] meter_read;
@@ -18,9 +20,19 @@ module psfp(clk_core, rst_core_n, test_mode);
     .HI(tie_high),
     .LO(tie_low)
   );
+  sky130_fd_sc_hd__dfxtp_1 \u_regs.access_write$_DFFE_PP_  (
+    .CLK(clk_core),
+    .D(reg_write),
+    .Q(\u_regs.access_write )
+  );
+  sky130_fd_sc_hd__dfxtp_1 \u_regs.access_addr[3]$_DFFE_PP_  (
+    .CLK(clk_core),
+    .D(reg_addr),
+    .Q(\u_regs.access_addr[3] )
+  );
   sky130_fd_sc_hd__dfxtp_1 \u_lookup.write_en$_DFF_P_  (
     .CLK(clk_core),
-    .D(\u_lookup.write_en_next ),
+    .D(\u_regs.access_write ),
     .Q(\u_lookup.write_en )
   );
   sky130_fd_sc_hd__nand2b_1 lookup_select (
@@ -30,14 +42,14 @@ module psfp(clk_core, rst_core_n, test_mode);
   );
   sky130_fd_sc_hd__dfxtp_1 \u_engine.u_meter.write_en$_DFF_P_  (
     .CLK(clk_core),
-    .D(\u_lookup.write_en_next ),
+    .D(\u_regs.access_write ),
     .Q(\u_engine.u_meter.write_en )
   );
 
   // address bit with a core reset
   sky130_fd_sc_hd__dfrtp_1 \u_engine.u_meter.write_addr[3]$_DFF_PN0_  (
     .CLK(clk_core),
-    .D(\u_engine.u_meter.write_addr_next[3] ),
+    .D(\u_regs.access_addr[3] ),
     .RESET_B(rst_core_n),
     .Q(\u_engine.u_meter.write_addr[3] )
   );
