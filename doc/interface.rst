@@ -167,7 +167,8 @@ completes sends no verdict and no beats. An express frame is cut through, so
 its beats may leave before its verdict says that it is dropped.
 
 ``mac_ready`` falls when the port's buffer, request queue or descriptor
-queues are full, during a core reset and during the meter pass after it.
+queues are full, when two frames of the port wait for their filter entry or
+their decode, during a core reset and during the meter pass after it.
 With ``out_ready`` high, line-rate traffic on all eight lanes never lowers
 ``mac_ready``.
 

@@ -237,9 +237,11 @@ Shared units
    by edge 19. ``tbl_req`` rises at least 5 edges after a ``reg_req`` that
    rose after edge 0 (a ``clk_reg`` edge, two synchronizer flops, then the
    decode), when that lookup has been requested. A write therefore waits
-   while any port requests a lookup, for 15 cycles at most. It then reaches
-   the table after the read, at edge 22 at the earliest when it waited the
-   full 15 cycles.
+   while any port requested a lookup at the last edge (``lookups_seen``, a
+   copy without reset, so that no flop with a reset reaches the table's write
+   enable), for 15 cycles at most. The lookup is seen at edge 3, before
+   ``tbl_req`` can rise. The write then reaches the table after the read, at
+   edge 22 at the earliest when it waited the full 15 cycles.
 
 ``psfp_engine`` and ``psfp_meter``
    ``gate_q`` is ``gate_state`` registered at every edge. A slot lasts four
