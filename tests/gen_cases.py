@@ -1318,7 +1318,46 @@ def run_registers(seed):
     case.express(3, 500, 0xC6, start=frame_end - 249, pace="full")
     case.read(METER_BASE + 4 * 72 + 3, time + 400)
     case.read(METER_BASE + 4 * 72 + 2, time + 600)
+    writes_during_lookups(case, time + 1000)
     case.finish()
+
+
+def writes_during_lookups(case, start):
+    """First words on all eight lanes in one edge, and a write of their
+    filter entry requested while their lookups queue. reg_req rises at the
+    first clk_reg edge after the edge `delay` cycles past the first words,
+    and the turns step that edge's phase, so it rises 1 to 5 cycles after
+    them. Frames that start after the write use the new entry."""
+    block = Anchored(case, start)
+    plain = filter_entry()
+    short = filter_entry(max_sdu=64, sdu_en=True)
+
+    # the meter reads above run at fixed times, and the host must be idle
+    # for the first write
+    time = start + 800
+    for turn in range(12):
+        handle = 0xC8 + turn
+        old, new = (plain, short) if turn % 2 == 0 else (short, plain)
+        case.write(handle, old)
+        for at in (time, time + 350):
+            for port in range(8):
+                if (port + turn) % 2:
+                    mp = block.send(case.express, port, 100, handle,
+                                    start=at, pace="full")
+                else:
+                    frame, mp = block.send(case.preempt, port, 100, handle,
+                                           start=at, pace="full")
+                if at == time and port == 0:
+                    anchor, first = block.mark(mp, last=False)
+
+        # the core writes at edge 6 at the earliest, so the model only
+        # needs the write after the first words
+        delay = turn // 3
+        low = first + delay + 1
+        case.write(handle, new, delay, base=anchor,
+                   window=(low, low + ACCESS_WINDOW + 10))
+        case.end = max(case.end, time + 350 + ACCESS_SPAN)
+        time += 700
 
 
 def injected_core_reset(case, time):
