@@ -691,8 +691,6 @@ module psfp_port_buffer #(
       if (read_any) begin
         beat_words   <= read_eof ? 2'd0 : beat_fill + 2'd1;
         beat_express <= read_express;
-      end else if (rd_flush) begin
-        beat_words <= 2'd0;
       end
       if (read_any && read_eof) begin
         slots_used <= slots_held + 4'd4 - {2'b00, beat_fill};
