@@ -42,8 +42,10 @@ EAST_REACH = 150
 READ_CHANNEL_DENSITY = 25
 # boxes of capped density, x0 y0 x1 y1 percent each. C3 under the meter table's write port, from
 # the foot of row 2 to the table's foot and from the column gap to the end of the write data pins,
-# held 1,621 of the router's 2,797 violations on the layout of runs/r15 (runs/r16).
-PLACE_SCREENS = 780 980.6 1120 1074.66 30
+# held 1,621 of the router's 2,797 violations on the layout of runs/r15 (runs/r16). The west halves
+# of C4, C3, C2 and C1, beside the west column's write pins, held 6,284 of 7,838 once the lanes
+# report their words to the request units (runs/r18).
+PLACE_SCREENS = 780 980.6 1120 1074.66 30 150 463.06 600 564.06 30 150 980.56 600 1074.66 30 150 1491.16 600 1585.26 30 150 2001.76 600 2102.76 30
 MOUTH_BLOCKAGE = 30
 # SRAM top edges sit 0.8 um above the router's 6.9 um grid, an offset known to route into their
 # top pins.
