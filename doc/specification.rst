@@ -214,12 +214,13 @@ whose registers or SRAM pins are clocked more than 0.2 ns ahead of that
 latest pin, and takes out again any that would carry its pins more than
 0.05 ns past it.
 
-``clk_reg`` has a tree of its own. Each of its five clock gates enables
-registers at both ends of the table row, 1,100 um apart, so each gate is
-copied for every group of its registers within 200 um, and each copy stands
-amid its group. A copy drives up to four registers itself, and more through
-a leaf buffer. The registers without a gate take leaf buffers over clusters
-as above. Each group of gate copies
+``clk_reg`` has a tree of its own. Its registers lie at both ends of the
+table row, 1,100 um apart. A clock gate of ``clk_reg`` is copied for every
+group of its registers within 200 um, and each copy stands amid its group. A
+copy drives up to four registers itself, and more through a leaf buffer.
+Synthesis of the present RTL puts no gate on ``clk_reg`` (run record r18),
+where that of the RTL before its repairs put five. The registers without a gate
+take leaf buffers over clusters as above. Each group of gate copies
 and leaf buffers within 200 um takes a branch buffer, a hub buffer at the
 median of the branches drives the branch buffers, and a root buffer beside
 the pin drives the hub. The root's and the hub's wires are held to met3 and
