@@ -31,7 +31,7 @@ help:
 	@echo "make crossings    nets across each SRAM row and column against the tracks there"
 	@echo "make pin-map      the pin table of doc/pin_map.rst from a layout (PIN_MAP_DEF)"
 	@echo "make early        sign-off constraint checks on the placed design"
-	@echo "make check-table-inputs  no table SRAM write input comes from a flop with reset"
+	@echo "make check-table-inputs  no table SRAM write input, nor the D input of its flop, comes from a flop with asynchronous reset"
 	@echo "make scan-shift   shift a pattern through every scan chain of the placed netlist (about 20 minutes)"
 	@echo "make cts          clock tree, with timing repair after it"
 	@echo "make route        global and detailed routing with antenna repair"

@@ -2,32 +2,32 @@ name,figure,value
 psfp,bench_express_latency_cycles,8
 psfp,bench_frames_per_us,11.905
 psfp,bench_verdict_latency_cycles,13
-psfp,cell_area_um2,576504
+psfp,cell_area_um2,592343
 psfp,core_area_um2,4.05605e+06
 psfp,die_area_um2,4.14597e+06
 psfp,excepted_endpoints,4093
 psfp,exceptions,14
-psfp,hold_slack_ns,0.120397
+psfp,hold_slack_ns,0.047594
 psfp,max_delays_ns,13.333
 psfp,period_ns,13.333
-psfp,power_mw,148.793
-psfp,setup_slack_ns,0.023304
-psfp,synth_cells,42529
-psfp,timed_endpoints,45257
-psfp,wire_length_um,4.56341e+06
+psfp,power_mw,151.45
+psfp,setup_slack_ns,0.102336
+psfp,synth_cells,43701
+psfp,timed_endpoints,46012
+psfp,wire_length_um,4.92844e+06
 psfp_revb,bench_express_latency_cycles,8
 psfp_revb,bench_frames_per_us,11.905
 psfp_revb,bench_verdict_latency_cycles,13
-psfp_revb,cell_area_um2,631398
+psfp_revb,cell_area_um2,650297
 psfp_revb,core_area_um2,4.05605e+06
 psfp_revb,die_area_um2,4.14597e+06
 psfp_revb,excepted_endpoints,5173
 psfp_revb,exceptions,14
-psfp_revb,hold_slack_ns,0.053557
+psfp_revb,hold_slack_ns,0.038131
 psfp_revb,max_delays_ns,13.333
 psfp_revb,period_ns,13.333
-psfp_revb,power_mw,150.388
-psfp_revb,setup_slack_ns,-0.0566
-psfp_revb,synth_cells,46479
-psfp_revb,timed_endpoints,50516
-psfp_revb,wire_length_um,4.87344e+06
+psfp_revb,power_mw,152.878
+psfp_revb,setup_slack_ns,0.396616
+psfp_revb,synth_cells,47701
+psfp_revb,timed_endpoints,51307
+psfp_revb,wire_length_um,5.25568e+06
