@@ -172,6 +172,20 @@ r17 revision A, second      GDS, sign-off (mm)   +0.023    not read   +0.120   7
 clean clone of 40e6dff
 r17 revision B, second      GDS, sign-off (nn)   -0.057    not read   +0.054   18,442 tracks          6,586 631,398 um2
 clean clone of 40e6dff
+r18 base, RTL of c94949f,    GDS, slack and       +0.091    not read   +0.107   not read               not   not read
+SRAM pins at 0.5 ns         electrical (oo)                                                           run
+r18 a1, repaired RTL, C3    detailed route (pp)  -0.64 (c) -41.88     not read not read               not   not read
+screen                                                                                                run
+r18 t1, screens over the    detailed route (pp)  +0.02 (c) 0.00       not read not read               not   not read
+west write channels                                                                                   run
+r18 p1, t1 with the open    detailed route (pp)  +0.02 (c) 0.00       not read not read               not   not read
+limit at 1,500                                                                                        run
+r18 b1, revision B, C3      detailed route (pp)  -0.94 (c) -28.93     not read not read               not   not read
+screen                                                                                                run
+r18 a2, revision A of       GDS, sign-off (qq)   +0.102    not read   +0.048   14,194 tracks          1,598 592,343 um2
+435af9a
+r18 b2, revision B of       GDS, sign-off (qq)   +0.397    not read   +0.038   not read               15123 650,297 um2
+435af9a
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -257,3 +271,15 @@ which failed only on its pending row, with nothing under it. (mm) whole
 sign-off run with ``--record``: SIGNOFF PASS psfp. (nn) whole sign-off run
 with ``--record``: SIGNOFF OPEN psfp_revb, its route left open as in r16.
 The r17 rows are in run record r17.
+(oo) sign-off's slack and electrical checks alone (``--only
+slack,electrical``) on a layout of the RTL of c94949f with the SRAM views'
+copies at 0.5 ns, in the working build; its electrical check held the SRAM
+address and mask pins to 0.5 ns (worst 0.366 ns at ss). (pp) with
+global-route parasitics; the router's own count after its first call and
+after its last: a1 13,148 and 7,838, t1 11,825 and 1,097 (three calls), p1
+11,825 and 1,219 (antenna rounds of 661 nets followed, and its repair stage
+was not finished), b1 60,521 and 49,055. Global-route edges over their
+tracks: 13,329 (a1), 11,925 (t1 and p1), 21,415 (b1). (qq) whole sign-off
+runs with ``--record`` in the working build, on the layouts of the
+committed files; the router's own count after four calls was 5,587 (a2) and
+68,420 (b2), and the routes left open got no repair rounds.
