@@ -155,9 +155,14 @@ Own checks, on the same layouts:
 - clock trees at ss: clk_core 3.701 ns and 0.584 ns of skew at
   ``u_engine.u_meter.rdata[3]`` (A), 3.719 ns and 0.598 ns at
   ``u_engine.g_count[30].count[10]`` (B): misses on insertion delay;
-  clk_reg and the fast corner pass. Synthesis of the present RTL infers 40
-  clock gates against 25 before, and the clock-tree stage reports no gate on
-  clk_reg;
+  clk_reg and the fast corner pass. Synthesis of the present RTL infers 32
+  clock gates (24 in the engine and its meter, 8 on lane registers, none on
+  the register port) beside the merge units' 8, where that of c94949f
+  inferred 17 (12 on lane registers, 5 on the register port, none in the
+  engine). The engine's enables now come from slot state with a synchronous
+  reset, and synthesis gates them where it had left an enable with an
+  asynchronous reset as a multiplexer. Keeping the engine out of inferred
+  gating is the lead; it was not run;
 - four-state reset: passes in both;
 - scan shift: 8 chains, 0 mismatches, in both.
 
@@ -171,7 +176,7 @@ Not done, and open
   open; the screens over the write channels did not mend it, and t1 and a2
   show that the result turns on small changes of the netlist.
 - Revision A's utilization and both revisions' clk_core insertion delay at
-  ss miss. The clock gates that synthesis now infers were not studied.
+  ss miss.
 - The SRAM address and mask pins meet 0.5 ns on the layout of the RTL before
   the repairs, but not on a2 and b2, whose routes get no repair rounds.
 - The new bench cases ran at a queue depth of 4 only. The twelve runs
