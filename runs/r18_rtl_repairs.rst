@@ -166,8 +166,8 @@ Own checks, on the same layouts:
 - four-state reset: passes in both;
 - scan shift: 8 chains, 0 mismatches, in both.
 
-CI (``.ci/run``) passed all 17 steps from a clean clone of b22f266 with an
-empty home folder.
+CI (``.ci/run``) passed all 17 steps from clean clones of b22f266 and
+2993800 with an empty home folder.
 
 Not done, and open
 ------------------
