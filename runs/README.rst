@@ -180,6 +180,8 @@ r18 t1, screens over the    detailed route (pp)  +0.02 (c) 0.00       not read n
 west write channels                                                                                   run
 r18 p1, t1 with the open    detailed route (pp)  +0.02 (c) 0.00       not read not read               not   not read
 limit at 1,500                                                                                        run
+r18 t2, a2 with the engine  GDS (pp)             not read  not read   not read not read               not   not read
+out of inferred gating                                                                                run
 r18 b1, revision B, C3      detailed route (pp)  -0.94 (c) -28.93     not read not read               not   not read
 screen                                                                                                run
 r18 a2, revision A of       GDS, sign-off (qq)   +0.102    not read   +0.048   14,194 tracks          1,598 592,343 um2
@@ -278,7 +280,8 @@ address and mask pins to 0.5 ns (worst 0.366 ns at ss). (pp) with
 global-route parasitics; the router's own count after its first call and
 after its last: a1 13,148 and 7,838, t1 11,825 and 1,097 (three calls), p1
 11,825 and 1,219 (antenna rounds of 661 nets followed, and its repair stage
-was not finished), b1 60,521 and 49,055. Global-route edges over their
+was not finished), t2 8,395 and 1,104 (judged by the clock-tree check
+alone), b1 60,521 and 49,055. Global-route edges over their
 tracks: 13,329 (a1), 11,925 (t1 and p1), 21,415 (b1). (qq) whole sign-off
 runs with ``--record`` in the working build, on the layouts of the
 committed files; the router's own count after four calls was 5,587 (a2) and

@@ -90,6 +90,8 @@ t1      a1 with 30% screens over the west       11,925         +0.02 ns     11,8
         halves of C1 to C4 (netlist of 2714492)                             (after three)
 a2      t1's screens, netlist of acedf89        12,983         -0.47 ns     14,198, 5,587
 p1      t1 again, with the open limit at 1,500  11,925         +0.02 ns     11,825, 1,219
+t2      a2 with the engine out of inferred      9,320          -0.32 ns     8,395, 1,104
+        clock gating (synthesis script)
 b1      revision B of b60f9ef, screen over C3   21,415         -0.94 ns     60,521, 49,055
 b2      revision B of acedf89, t1's screens     20,519         -0.92 ns     84,908, 68,420
 ======= ======================================= ============== ============ ===================
@@ -106,8 +108,9 @@ The route in this outline turns on small changes of the netlist, so the
 screens are not a mend. p1 repeated t1 with the open limit raised, so that
 the repair stage would run its rounds, but its second call ended at 1,320
 where t1's ended at 1,097; the router's count is not repeatable under a
-loaded machine. p1's repair stage was still running when this record was
-written, and its result is not used.
+loaded machine. In p1's repair stage the router's calls after the repair rounds
+stayed at 1,244 and then 1,069 violations, and the stage was still running
+when this record was written; its result is not used.
 
 a2 and b2 are the layouts of the committed files (the screens of
 flow/settings.mk and the RTL of acedf89) and are the ones signed off below.
@@ -161,8 +164,13 @@ Own checks, on the same layouts:
   inferred 17 (12 on lane registers, 5 on the register port, none in the
   engine). The engine's enables now come from slot state with a synchronous
   reset, and synthesis gates them where it had left an enable with an
-  asynchronous reset as a multiplexer. Keeping the engine out of inferred
-  gating is the lead; it was not run;
+  asynchronous reset as a multiplexer. A trial with the engine kept out of
+  inferred gating (t2: ``-except {u_engine}`` in the synthesis script, 24
+  gates in all, 44,016 cells) did not mend it: on its own layout, whose
+  route the router left with 1,104 violations after four calls (8,395 after
+  the first), clk_core read 4.165 ns and 1.220 ns of skew at port 0's SRAM
+  clock pin. Clock figures of an open route include clock nets that the
+  router left with violations;
 - four-state reset: passes in both;
 - scan shift: 8 chains, 0 mismatches, in both.
 
@@ -177,6 +185,8 @@ Not done, and open
   show that the result turns on small changes of the netlist.
 - Revision A's utilization and both revisions' clk_core insertion delay at
   ss miss.
+- t2's netlist routed to 1,104 violations after four calls, against 5,587
+  for a2. Whether the repair stage closes that route was not run.
 - The SRAM address and mask pins meet 0.5 ns on the layout of the RTL before
   the repairs, but not on a2 and b2, whose routes get no repair rounds.
 - The new bench cases ran at a queue depth of 4 only. The twelve runs
