@@ -186,7 +186,7 @@ r18 b1, revision B, C3      detailed route (pp)  -0.94 (c) -28.93     not read n
 screen                                                                                                run
 r18 a2, revision A of       GDS, sign-off (qq)   +0.102    not read   +0.048   14,194 tracks          1,598 592,343 um2
 435af9a
-r18 b2, revision B of       GDS, sign-off (qq)   +0.397    not read   +0.038   not read               15123 650,297 um2
+r18 b2, revision B of       GDS, sign-off (qq)   +0.397    not read   +0.038   23,165 tracks          15123 650,297 um2
 435af9a
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 

@@ -114,6 +114,12 @@ when this record was written; its result is not used.
 
 a2 and b2 are the layouts of the committed files (the screens of
 flow/settings.mk and the RTL of acedf89) and are the ones signed off below.
+Their global routes overflow by 14,194 (a2) and 23,165 (b2) tracks
+(``make check-route``). After b2's sign-off a ``make check-route`` aimed at
+b2's folder rebuilt its stages up to global routing from revision A's
+netlist; its finished views, which sign-off had read, were not touched, and
+b2's figure was read from its stages built again to global routing in
+another folder, which gave the same 20,519 edges and -0.92 ns.
 
 Sign-off of a2 and b2
 ---------------------
