@@ -56,7 +56,7 @@ Receive path of one port
    an mCRC. Bytes past 1,536 are not written.
 
    ``start_valid`` marks the first word of an SMD-E or SMD-S mPacket, with
-   the class and the stream handle. ``end_valid`` closes something, with
+   its class for the port buffer. ``end_valid`` closes something, with
    ``end_kind``:
 
    ============== ========================================================
@@ -131,10 +131,13 @@ Receive path of one port
    cut short, ends in error and needs only its meter fields, so only those
    are kept.
 
-   Reception registers. On ``start_valid`` the class's register takes the
-   handle and the entry of the oldest frame held since the pins, from the
-   early entries, from a response in the same cycle, or later from its
-   lookup. The merge unit never starts and ends one frame in the same cycle.
+   Reception registers. On ``start_valid`` the register of the class of the
+   oldest frame held since the pins takes that frame's handle and entry. The
+   class and handle are still in the frame's slot of the lookup queue, since
+   frames start in the order of their first words and a slot is written
+   again only after its frame has started. The entry comes from the early
+   entries, from a response in the same cycle, or later from the lookup.
+   The merge unit never starts and ends one frame in the same cycle.
    On ``END_FRAME`` the frame enters the class's descriptor queue (depth
    ``QUEUE_DEPTH``) and the request queue. On ``END_KILL`` the region's
    write pointer returns to the frame's header and the request queue gets an

@@ -148,7 +148,6 @@ module psfp #(
     logic        word_odd;
     logic [3:0]  word_smd;
     logic [1:0]  word_frag;
-    logic [7:0]  word_handle;
     logic        word_err;
 
     logic        pin_start;
@@ -168,7 +167,6 @@ module psfp #(
     logic        wr_last;
     logic        start_valid;
     logic        start_express;
-    logic [7:0]  start_handle;
     logic        end_valid;
     logic [1:0]  end_kind;
     logic        end_express;
@@ -204,7 +202,6 @@ module psfp #(
       .word_odd        (word_odd),
       .word_smd        (word_smd),
       .word_frag       (word_frag),
-      .word_handle     (word_handle),
       .word_err        (word_err)
     );
 
@@ -220,7 +217,6 @@ module psfp #(
       .word_odd      (word_odd),
       .word_smd      (word_smd),
       .word_frag     (word_frag),
-      .word_handle   (word_handle),
       .word_err      (word_err),
       .accept        (accept),
       .wr_valid      (wr_valid),
@@ -231,7 +227,6 @@ module psfp #(
       .wr_last       (wr_last),
       .start_valid   (start_valid),
       .start_express (start_express),
-      .start_handle  (start_handle),
       .end_valid     (end_valid),
       .end_kind      (end_kind),
       .end_express   (end_express),
@@ -262,7 +257,6 @@ module psfp #(
       .wr_last         (wr_last),
       .start_valid     (start_valid),
       .start_express   (start_express),
-      .start_handle    (start_handle),
       .end_valid       (end_valid),
       .end_kind        (end_kind),
       .end_express     (end_express),

@@ -9,8 +9,6 @@ module psfp_buffer_request (
   output logic        lookup_room,
   output logic        lookup_empty,
   input  logic        start_valid,
-  input  logic        start_express,
-  input  logic [7:0]  start_handle,
   input  logic        end_valid,
   input  logic [1:0]  end_kind,
   input  logic        end_express,
@@ -61,6 +59,7 @@ module psfp_buffer_request (
   logic                  lookup_head;
   logic                  lookup_tail;
   logic                  lookup_issue;
+  logic                  start_slot;
   logic [1:0]            lookup_count;
   logic [1:0]            lookup_open;
 
@@ -108,6 +107,8 @@ module psfp_buffer_request (
   logic                  start_ready;
   logic [ENTRY_BITS-1:0] start_entry;
   logic                  start_lookup;
+  logic                  start_express;
+  logic [7:0]            start_handle;
   logic [7:0]            ended_handle;
   logic                  ended_ready;
   logic [ENTRY_BITS-1:0] ended_entry;
@@ -151,6 +152,11 @@ module psfp_buffer_request (
   assign start_entry  = early_count != 2'd0 ? early_head : response_entry;
   assign start_lookup = lookup_target[lookup_head] == TARGET_START ? lookup_head : !lookup_head;
 
+  // Starts come in the order of first words at the pins, and a slot is written again only after its frame
+  // has started, so the class and handle of the starting frame are still in the slot of the lookup queue.
+  assign start_express = lookup_express[start_slot];
+  assign start_handle  = lookup_handle[start_slot];
+
   // the frame that ends in this cycle
   // A frame ends at the latest in the cycle of the next start of its class, so its lookup is still the
   // one that frame_lookup names. The merge unit never starts and ends one frame in the same cycle.
@@ -185,6 +191,7 @@ module psfp_buffer_request (
       lookup_head  <= 1'b0;
       lookup_tail  <= 1'b0;
       lookup_issue <= 1'b0;
+      start_slot   <= 1'b0;
       lookup_count <= 2'd0;
       lookup_open  <= 2'd0;
     end else begin
@@ -196,6 +203,9 @@ module psfp_buffer_request (
       end
       if (lk_grant) begin
         lookup_issue <= !lookup_issue;
+      end
+      if (start_valid) begin
+        start_slot <= !start_slot;
       end
       lookup_count <= lookup_count_next;
       lookup_open  <= lookup_open + 2'(lookup_push) - 2'(lk_grant);

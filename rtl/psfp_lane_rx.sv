@@ -27,13 +27,12 @@ module psfp_lane_rx (
   output logic        word_odd,
   output logic [3:0]  word_smd,
   output logic [1:0]  word_frag,
-  output logic [7:0]  word_handle,
   output logic        word_err
 );
 
   import psfp_pkg::*;
 
-  localparam int WIDTH = 34;
+  localparam int WIDTH = 26;
 
   logic [WIDTH-1:0] arrival;
   logic [WIDTH-1:0] head;
@@ -92,7 +91,8 @@ module psfp_lane_rx (
   // pin register and fifo entries
   always_ff @(posedge clk) begin
     if (push) begin
-      arrival <= {mac_data, mac_sop, mac_eop, mac_odd, mac_smd, mac_frag, mac_handle, mac_err};
+      arrival        <= {mac_data, mac_sop, mac_eop, mac_odd, mac_smd, mac_frag, mac_err};
+      arrival_handle <= mac_handle;
     end
     if (pop || !head_valid) begin
       head <= tail_valid ? tail : arrival;
@@ -110,7 +110,7 @@ module psfp_lane_rx (
   end
 
   // words accepted at the last edge
-  assign {arrival_data, arrival_sop, arrival_eop, arrival_odd, arrival_smd, arrival_frag, arrival_handle, arrival_err} = arrival;
+  assign {arrival_data, arrival_sop, arrival_eop, arrival_odd, arrival_smd, arrival_frag, arrival_err} = arrival;
 
   assign pin_start       = arrival_new && arrival_sop && arrival_smd <= SMD_S3;
   assign pin_express     = arrival_smd == SMD_E;
@@ -119,6 +119,6 @@ module psfp_lane_rx (
   assign pin_end_express = arrival_sop ? arrival_smd == SMD_E : packet_express;
 
   assign word_valid = head_valid;
-  assign {word_data, word_sop, word_eop, word_odd, word_smd, word_frag, word_handle, word_err} = head;
+  assign {word_data, word_sop, word_eop, word_odd, word_smd, word_frag, word_err} = head;
 
 endmodule

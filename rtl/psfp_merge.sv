@@ -10,7 +10,6 @@ module psfp_merge (
   input  logic        word_odd,
   input  logic [3:0]  word_smd,
   input  logic [1:0]  word_frag,
-  input  logic [7:0]  word_handle,
   input  logic        word_err,
   input  logic        accept,
   output logic        wr_valid,
@@ -21,7 +20,6 @@ module psfp_merge (
   output logic        wr_last,
   output logic        start_valid,
   output logic        start_express,
-  output logic [7:0]  start_handle,
   output logic        end_valid,
   output logic [1:0]  end_kind,
   output logic        end_express,
@@ -488,7 +486,6 @@ module psfp_merge (
 
     if (start_next) begin
       start_express <= smd_express;
-      start_handle  <= word_handle;
     end
 
     end_kind    <= end_kind_next;
