@@ -38,7 +38,9 @@ set_keep_registers
 # clock gates
 # only words of eight bits and more get an inferred gate, whose test enable is tied low here and joined to scan_en
 # when the chains are stitched
-set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1 -min_bits 8
+# The engine gets none. Its enables come from slot state with a synchronous reset, which synthesis gated in 24
+# groups, and the gate ahead of the meter's registers put them 0.2 ns past the insertion cap (runs/r18).
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1 -min_bits 8 -except {u_engine}
 
 # constraints
 read_sdc -read_dir /opt/signoff constraints/psfp_func.sdc
