@@ -19,6 +19,10 @@ proc flow_net_layers {layers nets} {}
 proc flow_repair_hold_missed {margin} {
   repair_timing -hold -hold_margin $margin
 }
+# global placement, where the tool can also draw the placement anew from PLACE_SEED
+proc flow_global_placement {args} {
+  global_placement {*}$args
+}
 # detailed routing, where the tool can also lay wires between the tracks
 proc flow_detailed_route {args} {
   detailed_route {*}$args

@@ -83,6 +83,10 @@ TREE_LOAD_RESERVE = 2
 
 # placement
 PLACE_DENSITY = 0.50
+# The route in this outline turns on the placement's draw. Eight draws of the netlist of 47d54b7 gave
+# 8,444 to 12,665 tracks of global-route overflow, and this one routed with the fewest violations
+# (runs/r19).
+PLACE_SEED = 6
 PORT_BUFFER = sky130_fd_sc_hd__buf_4
 NPC_PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 NPC_PADDING = 1
