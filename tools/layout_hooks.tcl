@@ -15,3 +15,7 @@ proc flow_repair_hold_missed {margin} {
 proc flow_detailed_route {args} {
   detailed_route {*}$args -spread_off_track
 }
+
+proc flow_global_placement {args} {
+  global_placement {*}$args -random_seed $::env(PLACE_SEED)
+}
