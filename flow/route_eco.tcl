@@ -34,8 +34,15 @@ set violations [flow_route_violations [file rootname $::env(FLOW_INPUT_DB)]_drc.
 puts "routed database: $violations violations"
 set route_open [expr {$violations > $::env(ROUTE_OPEN_LIMIT)}]
 if {$route_open} {
-  puts "route left open, no ECO"
+  puts "route left open, no ECO rounds"
   set eco_rounds 0
+
+  # A hold miss fails sign-off whether or not the route is closed, so the ends under the margin are
+  # padded even on an open route. Draw 6 of runs/r19 missed by 34 ps at tt on one scan path into port
+  # 2's buffer, behind a late clock leaf.
+  time_extracted $::env(FLOW_OUTPUT)
+  repair_in_place {flow_repair_hold_missed $::env(HOLD_MARGIN)}
+  route_calls
 } else {
   route_detours
 }
