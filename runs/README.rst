@@ -188,6 +188,28 @@ r18 a2, revision A of       GDS, sign-off (qq)   +0.102    not read   +0.048   1
 435af9a
 r18 b2, revision B of       GDS, sign-off (qq)   +0.397    not read   +0.038   23,165 tracks          15123 650,297 um2
 435af9a
+r19 e3, pin reports from    global route         +0.49 (c) 0.00       +0.03    6,793 tracks (rr)      not   not read
+the merge unit (trial)                                                                                run
+r19 e4, lookup room         global route         -0.20 (c) -1.01      +0.00    10,817 tracks (rr)     not   not read
+registered (trial)                                                                                    run
+r19 d2, draw 2 of 47d54b7   global route         -1.54 (c) -73.19     +0.04    8,444 tracks (rr)      not   not read
+                                                                                                      run
+r19 d3, draw 3              detailed route (ss)  +0.19 (c) 0.00       +0.01    9,049 tracks (rr)      not   not read
+                                                                                                      run
+r19 d4, draw 4              detailed route (ss)  +0.28 (c) 0.00       +0.03    9,887 tracks (rr)      not   not read
+                                                                                                      run
+r19 d6, draw 6              detailed route (ss)  +0.27 (c) 0.00       +0.03    9,653 tracks (rr)      not   not read
+                                                                                                      run
+r19 d7, draw 7              detailed route (ss)  -0.46 (c) -6.65      +0.03    8,907 tracks (rr)      not   not read
+                                                                                                      run
+r19 d8, draw 8              detailed route (ss)  -0.23 (c) -0.43      +0.03    9,510 tracks (rr)      not   not read
+                                                                                                      run
+r19 s3, d3 with the screens detailed route (ss)  -0.04 (c) -0.16      +0.03    11,415 tracks (rr)     not   not read
+off the lane fences                                                                                   run
+r19 h2, d6 with hold padded ECO stage (tt)       not read  not read   not read 9,653 tracks (rr)      not   not read
+to twice the margin                                                                                   run
+r19 revision A of 48ba090   GDS, sign-off (uu)   +0.559    not read   -0.041   9,162 tracks           133   584,367 um2
+r19 revision B of 48ba090   GDS, sign-off (uu)   +0.140    not read   +0.031   26,281 tracks          16319 644,693 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -286,3 +308,14 @@ tracks: 13,329 (a1), 11,925 (t1 and p1), 21,415 (b1). (qq) whole sign-off
 runs with ``--record`` in the working build, on the layouts of the
 committed files; the router's own count after four calls was 5,587 (a2) and
 68,420 (b2), and the routes left open got no repair rounds.
+(rr) the global router's own total after its last round; e3 and e4 are
+trial netlists on draw 1, made only to measure, and the d rows are draws of
+the netlist of 47d54b7 (run record r19). (ss) the router's own count after
+four calls: d3 3,211, d4 1,667, d6 1,526, d7 3,648, d8 2,014, s3 3,172.
+(tt) d6's ECO stage with hold padded to 0.1 ns on the open route: 105
+buffers, and the route at 2,283 violations after three calls; its fourth
+call was stopped. (uu) whole sign-off runs with ``--record`` in the working
+build, on the layouts of the committed files; the router's own count was
+973 (A, after the ECO stage's calls) and 80,537 (B). Revision A ended in
+SIGNOFF FAIL on hold (one scan path) and port skew, revision B on clock pin
+slew at tt, each listed in ``signoff/pending`` afterwards.
