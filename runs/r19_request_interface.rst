@@ -186,8 +186,16 @@ Not done, and open
   1,200 nets of 1,302 tracks) and its cells are 1.4 points over the bar.
 - The clock tree was not rebuilt for either miss.
 - A trial of the ECO stage that goes on with its rounds once the hold
-  repair brings the route under the limit was started on draw 6 and had
-  not finished when this record was written.
+  repair brings the route under the limit (a copy of the working build,
+  with only that script changed) was not finished when this record was
+  written. After the hold repair's calls (973) it ran its rounds: the
+  router's count went to 594 in round 1 and stood at 647 after round 4, and
+  the slew and load faults by the flow's own timing fell from 134 to 14,
+  with setup met in rounds 1, 3 and 4. The router warned that its starts
+  rest once many in a row leave the count where it is, until the layout,
+  the effort or the router seed changes, which is why further calls on an
+  unchanged layout gain nothing. No sign-off has read this layout, and the
+  script change is not committed.
 
 With the rows added, sign-off's slack and clocks checks of revision A
 (``--only slack,clocks``) and the clocks check of revision B ended OPEN, not
