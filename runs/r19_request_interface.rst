@@ -188,14 +188,17 @@ Not done, and open
 - A trial of the ECO stage that goes on with its rounds once the hold
   repair brings the route under the limit (a copy of the working build,
   with only that script changed) was not finished when this record was
-  written. After the hold repair's calls (973) it ran its rounds: the
-  router's count went to 594 in round 1 and stood at 647 after round 4, and
-  the slew and load faults by the flow's own timing fell from 134 to 14,
-  with setup met in rounds 1, 3 and 4. The router warned that its starts
-  rest once many in a row leave the count where it is, until the layout,
-  the effort or the router seed changes, which is why further calls on an
-  unchanged layout gain nothing. No sign-off has read this layout, and the
-  script change is not committed.
+  written. After the hold repair's calls (973) it ran its five rounds: the
+  router's count went to 594 in round 1 and stayed between 629 and 712 in
+  rounds 2 to 5, and the slew and load faults by the flow's own timing fell
+  from 134 to 14, with setup met in rounds 1, 3, 4 and 5. The antenna
+  repair after the rounds put diodes on the nets that still broke a rule,
+  and the router's next call ended at 159 violations; routing six die-edge
+  detours again then took it to 646 in the first call after them. The
+  router warned that its starts rest once many in a row leave the count
+  where it is, until the layout, the effort or the router seed changes,
+  which is why further calls on an unchanged layout gained nothing. No
+  sign-off has read this layout, and the script change is not committed.
 
 With the rows added, sign-off's slack and clocks checks of revision A
 (``--only slack,clocks``) and the clocks check of revision B ended OPEN, not
