@@ -208,6 +208,22 @@ r19 s3, d3 with the screens detailed route (ss)  -0.04 (c) -0.16      +0.03    1
 off the lane fences                                                                                   run
 r19 h2, d6 with hold padded ECO stage (tt)       not read  not read   not read 9,653 tracks (rr)      not   not read
 to twice the margin                                                                                   run
+r19 e2, rd_flush held low   global route         -0.20 (c) -0.46      +0.05    10,455 tracks (rr)     not   not read
+(trial)                                                                                               run
+r19 r3, d3 placed for       global route         -0.17 (c) -0.66      +0.03    13,693 tracks (rr)     not   not read
+routability                                                                                           run
+r19 r6, d6 placed for       global route         -0.39 (c) -1.30      +0.04    17,747 tracks (rr)     not   not read
+routability                                                                                           run
+r19 m6, d6 with slew and    global route         +0.02 (c) 0.00       +0.03    9,559 tracks (rr)      not   not read
+load margins of 10%                                                                                   run
+r19 l2, d6 with the open    detailed route (vv)  +0.27 (c) 0.00       +0.03    9,653 tracks (rr)      not   not read
+limit at 2,000                                                                                        run
+r19 a0, d6 before the hold  GDS, sign-off (ww)   not read  not read   -0.034   9,162 tracks           not   not read
+repair on open routes                                                                                 read
+r19 b0, revision B with the GDS, sign-off (yy)   +0.160    not read   +0.028   not read               not   644,690 um2
+open limit at 2,000                                                                                   read
+r19 c1, ECO rounds after    ECO stage (xx)       not read  not read   not read 9,162 tracks           not   not read
+the hold repair (trial)                                                                               run
 r19 revision A of 48ba090   GDS, sign-off (uu)   +0.559    not read   -0.041   9,162 tracks           133   584,367 um2
 r19 revision B of 48ba090   GDS, sign-off (uu)   +0.140    not read   +0.031   26,281 tracks          16319 644,693 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
@@ -318,4 +334,15 @@ call was stopped. (uu) whole sign-off runs with ``--record`` in the working
 build, on the layouts of the committed files; the router's own count was
 973 (A, after the ECO stage's calls) and 80,537 (B). Revision A ended in
 SIGNOFF FAIL on hold (one scan path) and port skew, revision B on clock pin
-slew at tt, each listed in ``signoff/pending`` afterwards.
+slew at tt, each listed in ``signoff/pending`` afterwards. (vv) the first antenna
+round put diodes on 686 nets and the route went from 1,526 to 2,835
+violations, over the limit, so no repairs ran; the limit stayed at 1,000.
+(ww) whole sign-off run of draw 6 with the ECO stage skipped on the open
+route, stopped after its slack check: hold -0.034 ns at tt on one scan path
+into port 2's buffer, which led to 48ba090. (xx) a copy of the working build
+with only the ECO script changed: five rounds, router 594 to 712, then 159
+after the antenna round and 646 after the detours; stopped unfinished, no
+sign-off. (yy) whole sign-off run of revision B made with the
+settings of the l2 trial, whose limit does not act on a route of 88,242
+violations: SIGNOFF FAIL psfp_revb on clock pin slew at tt (165.42 ps); the
+layout was made again from the committed settings for the b row below.
