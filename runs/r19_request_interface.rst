@@ -200,6 +200,7 @@ Not done, and open
   which is why further calls on an unchanged layout gained nothing. No
   sign-off has read this layout, and the script change is not committed.
 
-With the rows added, sign-off's slack and clocks checks of revision A
-(``--only slack,clocks``) and the clocks check of revision B ended OPEN, not
-FAIL.
+With the rows added, sign-off run again with ``--only`` on the routing,
+antenna, electrical, LVS, DRC, slack and clocks checks of revision A and
+the same but slack of revision B ended SIGNOFF PARTIAL with every one of
+them OPEN and none FAIL.
