@@ -7,8 +7,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
 # ECO on the routed database:
-# - Nets that the router took round the edge of the die are routed again first (route_detours in
-#   flow/routed.tcl), and again after each routing of changed nets.
+# - On a route with more violations than ROUTE_OPEN_LIMIT, only the detours are routed again and
+#   the hold misses padded.
+# - Nets that the router took round the edge of the die, and clock trunk nets longer than their
+#   greatest length, are routed again first (route_detours in flow/routed.tcl), and again after
+#   each routing of changed nets. Router calls and detour routes that leave more violations than
+#   before are taken back where the layout tool can.
 # - Setup, slew and load are repaired in up to eco_rounds rounds, on the extracted routes, and only
 #   the nets that changed are routed again. Setup is judged as sign-off's functional mode times it,
 #   with test_mode and scan_en held at 0: the paths from these pins are timed in shift mode, at 40 ns.
@@ -30,21 +34,21 @@ set eco_rounds 5
 set setup_guard 0.1
 set test_pins [get_ports {test_mode scan_en}]
 
-set violations [flow_route_violations [file rootname $::env(FLOW_INPUT_DB)]_drc.rpt]
-puts "routed database: $violations violations"
-set route_open [expr {$violations > $::env(ROUTE_OPEN_LIMIT)}]
+set ::route_count [flow_route_violations [file rootname $::env(FLOW_INPUT_DB)]_drc.rpt]
+puts "routed database: $::route_count violations"
+set route_open [expr {$::route_count > $::env(ROUTE_OPEN_LIMIT)}]
+route_detours
 if {$route_open} {
   puts "route left open, no ECO rounds"
   set eco_rounds 0
 
   # A hold miss fails sign-off whether or not the route is closed, so the ends under the margin are
-  # padded even on an open route. Draw 6 of runs/r19 missed by 34 ps at tt on one scan path into port
-  # 2's buffer, behind a late clock leaf.
+  # padded even on an open route, after the detours, whose clock trunk nets set the arrivals that it
+  # pads against. Draw 6 of runs/r19 missed by 34 ps at tt on one scan path into port 2's buffer,
+  # behind the detour of clock_level_4_west.
   time_extracted $::env(FLOW_OUTPUT)
   repair_in_place {flow_repair_hold_missed $::env(HOLD_MARGIN)}
   route_calls
-} else {
-  route_detours
 }
 
 set recovered 0

@@ -24,6 +24,14 @@ proc flow_net_max_length {length nets} {}
 proc flow_extract {rules} {
   extract_parasitics -ext_model_file $rules
 }
+# A trial that can be taken back, wires and all, where the layout tool offers one; tools/ supplies
+# it. flow_trial_begin returns 1 when it has opened one, and flow_trial_end keeps it (1) or takes
+# it back (0).
+proc flow_trial_begin {} {
+  return 0
+}
+proc flow_trial_end {keep} {}
+
 if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
   set route_hooks [file join [file dirname $::env(FLOW_TOOL_HOOKS)] route_hooks.tcl]
   if {[file exists $route_hooks]} {
@@ -43,16 +51,35 @@ proc time_extracted {output} {
   read_spef -corner fast ${output}_min.spef
 }
 
-# calls of the router while its count falls, up to ROUTE_CALLS
+# The router's count of violations on the wires as they stand, kept here because a call that is
+# taken back leaves the router's own figure at that call's end.
+set ::route_count -1
+
+# Calls of the router while its count falls, up to ROUTE_CALLS. A call after the first that ends
+# with no fewer violations than it began with is taken back where the tool can: on the layout of
+# runs/r19 such calls ended up to 1,046 violations above their start (1,525 to 2,571 in trial h2).
 proc route_calls {} {
   route_call
-  for {set call 2} {$call <= $::env(ROUTE_CALLS) && [detailed_route_num_drvs] > 0} {incr call} {
-    set before [detailed_route_num_drvs]
+  set ::route_count [detailed_route_num_drvs]
+  for {set call 2} {$call <= $::env(ROUTE_CALLS) && $::route_count > 0} {incr call} {
+    set before $::route_count
+    set trial [flow_trial_begin]
     route_call
-    puts "route call $call: $before violations before, [detailed_route_num_drvs] after"
-    if {[detailed_route_num_drvs] >= $before} {
+    set after [detailed_route_num_drvs]
+    puts "route call $call: $before violations before, $after after"
+    if {$after >= $before} {
+      if {$trial} {
+        flow_trial_end 0
+        puts "route call $call taken back: $before violations"
+      } else {
+        set ::route_count $after
+      }
       break
     }
+    if {$trial} {
+      flow_trial_end 1
+    }
+    set ::route_count $after
   }
 }
 
@@ -89,35 +116,99 @@ proc pin_span {net} {
 # because it plans buffers along the pins' shortest tree, not along the wire. Their wires are taken
 # away and they are routed again first, with a greatest length. Signal nets with over three times
 # their pin span of wire, and over 300 um more, count as detours.
+# The clock tree is balanced on estimated wires, so a clock trunk net that the routers take the
+# long way round puts its leaves late. On the layout of runs/r19 the global route made after the
+# global-route repairs took clock_level_4_west, whose ten pins lie 1,595 um apart (half the
+# perimeter of their box), over 3,886 um, the router followed it with 3,746 um of wire, and the
+# registers behind it clocked 0.74 ns after their neighbours on the east branch at tt: a hold miss
+# of 0.041 ns on a scan path into port 2's buffer, and 0.7 ns of port skew. A trunk net with more
+# than one and a half times its pin span of wire, plus 100 um, counts as a detour too, and gets that
+# as its greatest length. The longest trunk nets of that layout that took no detour came to 1.13
+# to 1.76 times their span.
+set ::clock_trunk_stretch 1.5
+set ::clock_trunk_slack 100
 set ::route_detour_excess 300
+proc clock_trunk_net {name} {
+  foreach pattern $::env(CLOCK_TRUNK_NETS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc detoured_nets {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set detours {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [set wire [$net getWire]] eq "NULL"} {
+    if {[set wire [$net getWire]] eq "NULL"} {
       continue
     }
-    set span [pin_span $net]
-    set length [expr {double([$wire getLength]) / $dbu}]
-    if {$length > 3 * $span && $length - $span > $::route_detour_excess} {
-      lappend detours [list $net $span $length]
+    # the trunk nets that the clock stage makes are signal nets to the database
+    if {[clock_trunk_net [$net getName]]} {
+      set span [pin_span $net]
+      set length [expr {double([$wire getLength]) / $dbu}]
+      set most [expr {round($::clock_trunk_stretch * $span + $::clock_trunk_slack)}]
+      if {$length > $most} {
+        lappend detours [list $net $span $length $most]
+      }
+    } elseif {[$net getSigType] eq "SIGNAL"} {
+      set span [pin_span $net]
+      set length [expr {double([$wire getLength]) / $dbu}]
+      if {$length > 3 * $span && $length - $span > $::route_detour_excess} {
+        lappend detours [list $net $span $length [expr {round(2 * $span + 100)}]]
+      }
     }
   }
   return $detours
 }
+# The detours get new global routes, because the router keeps to a net's global route, and are
+# routed again. Where only signal nets are among them, that is a trial, which is taken back where
+# the tool can if the router then ends with more violations than before: on the layout of runs/r19
+# six detours routed again took the router from 159 violations to 646. A clock trunk detour is
+# always routed again, since it costs hold and skew at every corner.
 proc route_detours {} {
   set detours [detoured_nets]
   puts "detours: [llength $detours] nets"
   if {[llength $detours] == 0} {
     return
   }
+  set clock_detours 0
   foreach detour $detours {
-    lassign $detour net span length
-    puts [format "detour: %s, pins %.1f um apart, %.1f um of wire" [$net getName] $span $length]
-    flow_net_max_length [expr {round(2 * $span + 100)}] [get_nets [$net getName]]
-    odb::dbWire_destroy [$net getWire]
+    if {[clock_trunk_net [[lindex $detour 0] getName]]} {
+      incr clock_detours
+    }
   }
+  set before $::route_count
+  set trial [expr {$clock_detours == 0 ? [flow_trial_begin] : 0}]
+  global_route -start_incremental
+  foreach detour $detours {
+    lassign $detour net span length most
+    puts [format "detour: %s, pins %.1f um apart, %.1f um of wire" [$net getName] $span $length]
+    flow_net_max_length $most [get_nets [$net getName]]
+    odb::dbWire_destroy [$net getWire]
+    # a pin taken off and put back, so that the global route of the net is made again too; the
+    # pins of cells that may not be touched (the scan enable's buffers) stay
+    if {![$net isDoNotTouch]} {
+      foreach iterm [$net getITerms] {
+        if {![[$iterm getInst] isDoNotTouch]} {
+          $iterm disconnect
+          $iterm connect $net
+          break
+        }
+      }
+    }
+  }
+  global_route -end_incremental
   route_calls
+  if {$trial && $before >= 0 && $::route_count > $before} {
+    flow_trial_end 0
+    set ::route_count $before
+    puts "detours taken back: $before violations"
+    return
+  }
+  if {$trial} {
+    flow_trial_end 1
+  }
   foreach detour $detours {
     set net [lindex $detour 0]
     set wire [$net getWire]
