@@ -123,8 +123,8 @@ proc pin_span {net} {
 # registers behind it clocked 0.74 ns after their neighbours on the east branch at tt: a hold miss
 # of 0.041 ns on a scan path into port 2's buffer, and 0.7 ns of port skew. A trunk net with more
 # than one and a half times its pin span of wire, plus 100 um, counts as a detour too, and gets that
-# as its greatest length. The longest trunk nets of that layout that took no detour came to 1.13
-# to 1.76 times their span.
+# as its greatest length. The other trunk nets of that layout came to at most 1.76 times their
+# span.
 set ::clock_trunk_stretch 1.5
 set ::clock_trunk_slack 100
 set ::route_detour_excess 300
