@@ -2,19 +2,19 @@ name,figure,value
 psfp,bench_express_latency_cycles,8
 psfp,bench_frames_per_us,11.905
 psfp,bench_verdict_latency_cycles,13
-psfp,cell_area_um2,584367
+psfp,cell_area_um2,584385
 psfp,core_area_um2,4.05605e+06
 psfp,die_area_um2,4.14597e+06
 psfp,excepted_endpoints,4105
 psfp,exceptions,14
-psfp,hold_slack_ns,-0.041134
+psfp,hold_slack_ns,0.05894
 psfp,max_delays_ns,13.333
 psfp,period_ns,13.333
-psfp,power_mw,150.565
-psfp,setup_slack_ns,0.55884
+psfp,power_mw,150.436
+psfp,setup_slack_ns,0.795755
 psfp,synth_cells,44249
 psfp,timed_endpoints,45242
-psfp,wire_length_um,4.78893e+06
+psfp,wire_length_um,4.76983e+06
 psfp_revb,bench_express_latency_cycles,8
 psfp_revb,bench_frames_per_us,11.905
 psfp_revb,bench_verdict_latency_cycles,13
@@ -23,11 +23,11 @@ psfp_revb,core_area_um2,4.05605e+06
 psfp_revb,die_area_um2,4.14597e+06
 psfp_revb,excepted_endpoints,5185
 psfp_revb,exceptions,14
-psfp_revb,hold_slack_ns,0.030622
+psfp_revb,hold_slack_ns,0.027135
 psfp_revb,max_delays_ns,13.333
 psfp_revb,period_ns,13.333
-psfp_revb,power_mw,152.605
-psfp_revb,setup_slack_ns,0.13987
+psfp_revb,power_mw,152.61
+psfp_revb,setup_slack_ns,0.151173
 psfp_revb,synth_cells,47860
 psfp_revb,timed_endpoints,50547
-psfp_revb,wire_length_um,5.16541e+06
+psfp_revb,wire_length_um,5.16623e+06
