@@ -226,6 +226,16 @@ r19 c1, ECO rounds after    ECO stage (xx)       not read  not read   not read 9
 the hold repair (trial)                                                                               run
 r19 revision A of 48ba090   GDS, sign-off (uu)   +0.559    not read   -0.041   9,162 tracks           133   584,367 um2
 r19 revision B of 48ba090   GDS, sign-off (uu)   +0.140    not read   +0.031   26,281 tracks          16319 644,693 um2
+r20 g1, greatest length on  detailed route (zz)  +0.27 (c) 0.00       +0.03    9,653 tracks (rr)      not   not read
+the clock trunk nets                                                                                  run
+r20 g2, g1 with a second    global route         -1.01 (c) not read   +0.02    9,550 tracks (rr)      not   not read
+full global route                                                                                     run
+r20 t2, ECO rounds after    ECO stage (aaa)      not read  not read   not read 9,162 tracks           not   not read
+the hold padding                                                                                      run
+r20 t4, t2 with the trunk   ECO stage (aaa)      not read  not read   not read 9,162 tracks           not   not read
+nets matched                                                                                          run
+r20 revision A of d56081b   GDS, sign-off (bbb)  +0.796    not read   +0.059   9,162 tracks           21    584,385 um2
+r20 revision B of d56081b   GDS, sign-off (bbb)  +0.151    not read   +0.027   26,281 tracks          16584 644,693 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -346,3 +356,17 @@ sign-off. (yy) whole sign-off run of revision B made with the
 settings of the l2 trial, whose limit does not act on a route of 88,242
 violations: SIGNOFF FAIL psfp_revb on clock pin slew at tt (165.42 ps); the
 layout was made again from the committed settings for the b row below.
+(zz) the global-route and detailed-route stages with a greatest length on
+the clock trunk nets wrote the same DEF as draw 6 (1,526 router violations
+after four calls), so the length was not set there (run record r20). (aaa)
+copies of the working build with the ECO script of the trial; t2 was
+stopped in round 2 at 902 router violations, and t4 stopped in round 1's
+detours on a pin of a scan enable buffer that may not be touched; no
+sign-off read either. (bbb) whole sign-off runs with ``--record`` in the
+working build, on the layouts of the committed files; the router's own
+count was 185 (A) and 81,997 (B) after the ECO stage. Revision A's first
+run ended in SIGNOFF FAIL only on the pending rows of r19's hold miss and
+port skew, with nothing under them; with the rows taken out, ``--only
+slack,clocks`` passed both checks, and a second whole run with
+``--record`` ended in SIGNOFF OPEN psfp, 24 passed. Revision B ended in
+SIGNOFF OPEN psfp_revb.
