@@ -1,5 +1,5 @@
 r20 clock trunk detours routed again in the ECO stage
-====================================================
+=====================================================
 
 Starting point: the layouts of r19 (commit 48ba090, documents to dbd0abc).
 Revision A's whole sign-off run failed on hold (-0.041 ns at tt, -0.025 ns
