@@ -16,8 +16,8 @@ from ``clock_leaf_4_east_0_1`` and its clock pin sees the edge at 1.69 ns;
 the capturing one hangs from ``clock_leaf_4_west_1_7`` and sees it at 2.43
 ns. On the capture side ``clock_feed_4_west`` drives 809 fF with a slew of
 0.74 ns, and the delay buffer behind it takes 0.815 ns. The feed's net,
-``clock_level_4_west``, has ten pins whose box is 1,595 um round half its
-perimeter, and it was routed with 3,746 um of wire.
+``clock_level_4_west``, has ten pins whose box has a half-perimeter of 1,595
+um, and it was routed with 3,746 um of wire.
 
 The global-route stage replayed with its route written after each step
 gives the length of that net's global route:
