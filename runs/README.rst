@@ -234,6 +234,8 @@ r20 t2, ECO rounds after    ECO stage (aaa)      not read  not read   not read 9
 the hold padding                                                                                      run
 r20 t4, t2 with the trunk   ECO stage (aaa)      not read  not read   not read 9,162 tracks           not   not read
 nets matched                                                                                          run
+r20 x1, antenna round and   ECO trial (ccc)      +0.39     not read   +0.05    9,162 tracks           not   not read
+two repair rounds on A                                                                                run
 r20 revision A of d56081b   GDS, sign-off (bbb)  +0.796    not read   +0.059   9,162 tracks           21    584,385 um2
 r20 revision B of d56081b   GDS, sign-off (bbb)  +0.151    not read   +0.027   26,281 tracks          16584 644,693 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
@@ -370,3 +372,8 @@ port skew, with nothing under them; with the rows taken out, ``--only
 slack,clocks`` passed both checks, and a second whole run with
 ``--record`` ended in SIGNOFF OPEN psfp, 24 passed. Revision B ended in
 SIGNOFF OPEN psfp_revb.
+(ccc) a script outside the flow on a copy of revision A's ECO database:
+the antenna round took the antenna nets from 662 to 35 and the router from
+187 to 554 violations; two repair rounds then left 14 slew and 3 load
+faults, 99 antenna nets and 1,003 violations; WNS and hold are the flow's
+own extraction; not kept, no sign-off (run record r20).

@@ -176,8 +176,16 @@ Not done, and open
   Revision B's route is far from closing.
 - The rounds after a route that the hold padding brings under the open
   limit (trials t2 and t4, and c1 of r19) were not kept: the router's calls
-  in them rested and did not gain. A route at 185 might take them better;
-  that was not tried.
+  in them rested and did not gain.
+- Trial x1, a script outside the flow on a copy of revision A's ECO
+  database (187 violations by the router's check): an antenna round put
+  diodes on the nets over their ratio and took them from 662 to 35 nets,
+  but the router then ended at 554 violations; two rounds of slew, load,
+  setup and hold repair after it took the flow's slew and load faults from
+  228 to 35 and then to 17 (14 slew, 3 load), and the router to 1,027 and
+  1,003 violations, with 88 and 99 antenna nets. Setup +0.39 ns and hold
+  +0.05 ns by the flow's extraction. Not kept: it trades the route for the
+  antenna and electrical classes, and no sign-off read it.
 - A greatest length does not hold the clock trunk nets in the global-route
   stage's incremental routes, so the detour is made there and mended in
   the ECO stage.
