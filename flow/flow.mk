@@ -191,7 +191,7 @@ pin-map-bad:
 
 # nets across each SRAM row and column against the tracks there, on the global placement
 crossings: $(FLOW_DIR)/5_global_place.odb
-	CROSSINGS_DB=$< $(PLACE_RUN) scripts/crossings.tcl | tee $(FLOW_DIR)/crossings.txt
+	CROSSINGS_DB=$< PDN_MET4_STRAP="$(PDN_MET4_STRAP)" $(PLACE_RUN) scripts/crossings.tcl | tee $(FLOW_DIR)/crossings.txt
 
 check-route: $(FLOW_DIR)/9_route_global.odb
 	$(ROUTE_CUTS) --show 0 --max-overflow 0

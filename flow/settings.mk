@@ -44,8 +44,11 @@ READ_CHANNEL_DENSITY = 25
 # the foot of row 2 to the table's foot and from the column gap to the end of the write data pins,
 # held 1,621 of the router's 2,797 violations on the layout of runs/r15 (runs/r16). The west halves
 # of C4, C3, C2 and C1, beside the west column's write pins, held 6,284 of 7,838 once the lanes
-# report their words to the request units (runs/r18).
-PLACE_SCREENS = 780 980.6 1120 1074.66 30 150 463.06 600 564.06 30 150 980.56 600 1074.66 30 150 1491.16 600 1585.26 30 150 2001.76 600 2102.76 30
+# report their words to the request units (runs/r18). C3's east end and the east strip beside it,
+# where C3's wires turn into the strip past port 5's read pins and the meter table's corner, held 286
+# of sign-off's 301 router violations on the layout of runs/r20, and 79 of the router's 87 at the end
+# of the detailed-route stage with the thinner straps below (run record r21).
+PLACE_SCREENS = 780 980.6 1120 1074.66 30 150 463.06 600 564.06 30 150 980.56 600 1074.66 30 150 1491.16 600 1585.26 30 150 2001.76 600 2102.76 30 1380 940 1599.88 1115 35
 MOUTH_BLOCKAGE = 30
 # SRAM top edges sit 0.8 um above the router's 6.9 um grid, an offset known to route into their
 # top pins.
@@ -66,7 +69,12 @@ OUT_PIN_SPAN = 600
 POWER_NET = vccd1
 GROUND_NET = vssd1
 PDN_RAIL_WIDTH = 0.48
-PDN_MET4_STRAP = 1.6 27.14 13.57
+# Each net's met4 straps stand 108.56 um apart, a strap every 54.28 um. Every net between the SRAM
+# rows runs vertically in the strips and the column gap, where the straps and their via stacks take
+# met4 and met2 tracks: on the placement of runs/r20, global route overflowed by 9,653 tracks with
+# straps every 13.57 um, 5,876 every 27.14 um and 4,748 every 54.28 um (run record r21). The static
+# drop was 0.18% with straps every 13.57 um (runs/r20), against the specification's 2%.
+PDN_MET4_STRAP = 1.6 108.56 54.28
 PDN_MET5_STRAP = 1.6 27.2 13.6
 PDN_MACRO_HALO = 4
 

@@ -89,9 +89,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Track supply: met2 and met4 run vertically, met1 and met3 horizontally. A quarter of met4 is
-# taken off for the straps and their vias, and half of met1 for the cells' own pins and wires.
-set vertical_per_um [expr {1 / 0.46 + 0.75 / 0.92}]
+# Track supply: met2 and met4 run vertically, met1 and met3 horizontally. Each of the two met4
+# straps in a pitch of PDN_MET4_STRAP (width pitch offset) takes twice its width of met4, with its
+# spacing and vias, and half of met1 goes to the cells' own pins and wires.
+lassign $::env(PDN_MET4_STRAP) strap_width strap_pitch
+set vertical_per_um [expr {1 / 0.46 + (1 - 4 * $strap_width / $strap_pitch) / 0.92}]
 set horizontal_per_um [expr {0.5 / 0.34 + 1 / 0.68}]
 
 # vertical demand along each row
