@@ -238,6 +238,16 @@ r20 x1, antenna round and   ECO trial (ccc)      +0.39     not read   +0.05    9
 two repair rounds on A                                                                                run
 r20 revision A of d56081b   GDS, sign-off (bbb)  +0.796    not read   +0.059   9,162 tracks           21    584,385 um2
 r20 revision B of d56081b   GDS, sign-off (bbb)  +0.151    not read   +0.027   26,281 tracks          16584 644,693 um2
+r21 t6, a met4 strap every  repair stage (ddd)   not read  not read   not read 5,876 tracks (rr)      not   not read
+27.14 um                                                                                              run
+r21 t7, a met4 strap every  repair stage (ddd)   not read  not read   not read 4,748 tracks (rr)      not   not read
+54.28 um                                                                                              run
+r21 t8, t7 and a screen on  ECO stage (eee)      +0.17     0.00       +0.09    3,832 tracks (rr)      not   584,717 um2
+the east strip                                                                                        run
+r21 t9, t7 and a screen on  GDS, partial (fff)   +0.081    not read   +0.070   5,217 tracks (rr)      0     577,931 um2
+C3's east end
+r21 revision A of 641e926   GDS, sign-off (ggg)  +0.081    not read   +0.070   5,085 tracks           0     577,931 um2
+r21 revision B of 641e926   GDS, sign-off (ggg)  +0.563    not read   +0.036   18,082 tracks          14763 644,010 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -377,3 +387,15 @@ the antenna round took the antenna nets from 662 to 35 and the router from
 187 to 554 violations; two repair rounds then left 14 slew and 3 load
 faults, 99 antenna nets and 1,003 violations; WNS and hold are the flow's
 own extraction; not kept, no sign-off (run record r20).
+(ddd) copies of the working build with only the met4 strap pitch changed,
+on r20's placement; the detailed-route stage ended at 146 (t6) and 87 (t7)
+violations, the repair stage's rounds stood at about 700 and 556, and both
+were stopped there; no sign-off (run record r21). (eee) the flow's own
+extraction at the end of the ECO stage, with 0 router violations; revision
+B's detailed placement failed with this screen; no sign-off. (fff)
+sign-off's routing, antenna, slack, clocks, electrical, DRC and LVS checks
+alone: each passed or failed only on a pending row with nothing under it;
+the same layout as the next row. (ggg) whole sign-off runs with
+``--record`` of the committed files' layouts, in the working build:
+SIGNOFF PASS psfp, 29 passed, and SIGNOFF OPEN psfp_revb, 24 passed
+(run record r21).
