@@ -255,8 +255,9 @@ Power
 -----
 
 The block has one supply pair, ``vccd1`` and ``vssd1``. Its grid has met1 rails
-under the cell rows, met4 straps (1.6 um wide, 27.14 um pitch) and met5
-straps (1.6 um wide, 27.2 um pitch) that run the whole width of the die,
+under the cell rows, met4 straps (1.6 um wide, one every 54.28 um, each
+net's 108.56 um apart) and met5 straps (1.6 um wide, 27.2 um pitch) that run
+the whole width of the die,
 and each SRAM's ring is joined from met5. The supply pins are 1.6 x 1.6 um
 squares of met5 at the west and east ends of the met5 straps, so the chip's
 grid must join the block on both of those edges. The straps of the two

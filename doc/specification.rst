@@ -294,7 +294,7 @@ at most 4,150,000 um2, which is 43.5% for the routed cell area of
 die of 1610.36 x 2574.56 um with a core of 1589.76 x 2551.36 um. Revision B
 keeps it, with every pin.
 
-A cut through an SRAM row offers 682 vertical tracks (met2, and met4
+A cut through an SRAM row offers about 715 vertical tracks (met2, and met4
 between its straps) in the west strip, the column gap and the east strip
 together, whatever their widths, because the SRAM columns take the rest of
 the core. A channel offers about three horizontal tracks per micron. The
@@ -368,9 +368,17 @@ write channels, it takes the net round the die's edge: nine nets of 2.4 to
 2.7 mm between pins 59 to 278 um apart in run record r16, seven of them over
 the slew limit. The ECO stage takes their wires away and routes them again
 first with a greatest length, which brought them to 85 to 338 um, and then
-recovers area by downsizing cells with setup slack (run record r17). Revision B's larger engine does not fit this floorplan: its route
-ends with 34,274 violations, most in C3 and the table row. The lane fences fill the west strip
-to 66.6% and the engine the table row to 61.6% (r17). The study, with the
+recovers area by downsizing cells with setup slack (run record r17). Once
+the lanes reported their words to the request units (run records r18 and
+r19), the route came to the ECO stage open again, most of its violations at
+C3's east end, where C3's wires turn into the east strip past port 5's read
+pins and the meter table's corner. A screen of 35% over x 1,380 to 1,600
+um, y 940 to 1,115 um, with the thinner met4 straps, brings the router's
+count to 0 by the end of the detailed-route stage (run record r21).
+Revision B's larger engine does not fit this floorplan: its route ends with
+73,320 violations, most in the table row between the tables (run record
+r21). The lane fences fill the west strip to 75.9% and the engine the table
+row to 74.6% (r21). The study, with the
 floorplans tried and why each changed, is in run records r08, r10, r15 and
 r16. The outline of the first layouts was 1672 x 2675.2 um with a west strip
 of 140 um, a gap of 44.8 um, write channels of 128.6 um and read channels of
@@ -387,7 +395,10 @@ of their port's SRAM row, and the out pins are interleaved by beat slot.
 Every port that switches has a buffer beside its pin.
 
 Signals route on met1 to met4. Power uses met1 rails, met4 straps and met5
-straps, and reaches each SRAM's ring from met5. The grid is fed at the ends of
+straps, and reaches each SRAM's ring from met5. A met4 strap stands every
+54.28 um, each net's 108.56 um apart, since the straps and their vias take
+tracks in the strips and the gap, where every net between the SRAM rows
+runs (run record r21). The grid is fed at the ends of
 its met5 straps on the west and east edges, and the static drop stays within
 2% per rail with 5 mW for each SRAM. The core straps stop 4 um short of every
 SRAM, so that the SRAM pins on its edges can be reached on met4.
