@@ -147,6 +147,12 @@ Revision A's setup margin at sign-off is thin: the worst end is the lane's
 ``mac_ready`` register of port 0, fed from its arrival register, at +0.081
 ns; the flow's own extraction read +0.11 ns at the end of the ECO stage.
 
+Revision B's slew faults at ss include one SRAM address pin,
+``g_port[0].u_buffer.u_memory.u_macro/addr0[6]`` at 0.515 ns against the
+0.5 ns of the SRAM views, and three of the meter table's ``din0`` pins over
+1.5 ns (``din0[19]`` at 1.619 ns). In revision A the worst SRAM address pin
+is at 0.367 ns (``u_lookup.u_table.u_macro/addr0[4]``).
+
 Own checks on the same layouts:
 
 - utilization 44.3% (577,931 um2, A: passes, 43.5% within one point) and
