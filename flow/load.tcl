@@ -23,10 +23,17 @@ proc flow_repair_hold_missed {margin} {
 proc flow_global_placement {args} {
   global_placement {*}$args
 }
-# detailed routing, where the tool can also lay wires between the tracks
+# detailed routing, where the tool can also lay wires between the tracks and cure antennas with
+# metal bridges alone
 proc flow_detailed_route {args} {
   detailed_route {*}$args
 }
+# A trial that can be taken back, wires and all, where the layout tool offers one. flow_trial_begin
+# returns 1 when it has opened one, and flow_trial_end keeps it (1) or takes it back (0).
+proc flow_trial_begin {} {
+  return 0
+}
+proc flow_trial_end {keep} {}
 if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
   source $::env(FLOW_TOOL_HOOKS)
 }
@@ -114,38 +121,65 @@ proc save_stage {} {
 }
 
 # Detailed routing, then rounds of diodes and routing again where long wires break an antenna rule,
-# which they do more often than the global route foretold. The router cures antennas with metal
-# bridges alone, because the repeaters that it would add are never sized (antbuf14714 drove a slew
-# of 4.5 ns). The router ends a call when its new starts stop gaining, and a further call goes on
-# from the wires that it left, so it is called again while the count falls, up to ROUTE_CALLS.
+# which they do more often than the global route foretold. The router ends a call when its new
+# starts stop gaining, and a further call goes on from the wires that it left, so it is called again
+# while the count falls, up to ROUTE_CALLS.
 proc route_call {} {
-  flow_detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
-    -bridge_antennas
+  flow_detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 }
 
-proc route_in_detail {} {
+# The router's count of violations on the wires as they stand, kept here because a call that is
+# taken back leaves the router's own figure at that call's end.
+set ::route_count -1
+
+# Calls of the router while its count falls, up to ROUTE_CALLS. A call after the first that ends
+# with no fewer violations than it began with is taken back where the tool can: on the layout of
+# runs/r19 such calls ended up to 1,046 violations above their start (1,525 to 2,571 in trial h2).
+proc route_calls {} {
   route_call
-  for {set call 2} {$call <= $::env(ROUTE_CALLS) && [detailed_route_num_drvs] > 0} {incr call} {
-    set before [detailed_route_num_drvs]
+  set ::route_count [detailed_route_num_drvs]
+  for {set call 2} {$call <= $::env(ROUTE_CALLS) && $::route_count > 0} {incr call} {
+    set before $::route_count
+    set trial [flow_trial_begin]
     route_call
-    puts "route call $call: $before violations before, [detailed_route_num_drvs] after"
-    if {[detailed_route_num_drvs] >= $before} {
+    set after [detailed_route_num_drvs]
+    puts "route call $call: $before violations before, $after after"
+    if {$after >= $before} {
+      if {$trial} {
+        flow_trial_end 0
+        puts "route call $call taken back: $before violations"
+      } else {
+        set ::route_count $after
+      }
       break
     }
+    if {$trial} {
+      flow_trial_end 1
+    }
+    set ::route_count $after
   }
+}
+
+# Rounds of diodes where wires break an antenna rule, each routed again, while the route is under
+# ROUTE_OPEN_LIMIT: on a route far from closing each further pass of the router takes its whole time
+# limit and closes nothing.
+proc antenna_rounds {label} {
   for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-    # A route far from closing is left as it stands, because each further pass of the router takes
-    # its whole time limit and closes nothing.
-    if {[detailed_route_num_drvs] > $::env(ROUTE_OPEN_LIMIT)} {
-      puts "route left open with [detailed_route_num_drvs] violations, no antenna rounds"
+    if {$::route_count > $::env(ROUTE_OPEN_LIMIT)} {
+      puts "route left open with $::route_count violations, no antenna rounds"
       break
     }
     set violations [check_antennas]
-    puts "antenna round $round: $violations nets"
+    puts "antenna round $round$label: $violations nets"
     if {$violations == 0} {
       break
     }
     repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
-    route_call
+    route_calls
   }
+}
+
+proc route_in_detail {} {
+  route_calls
+  antenna_rounds ""
 }

@@ -56,14 +56,8 @@ for {set round 1} {$round <= $::env(ELECTRICAL_ROUNDS) && !$route_open} {incr ro
 }
 
 # diodes where the repaired nets break an antenna rule, each round routed again
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS) && !$route_open} {incr round} {
-  set violations [check_antennas]
-  puts "antenna round $round after the repairs: $violations nets"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
-  route_calls
+if {!$route_open} {
+  antenna_rounds " after the repairs"
 }
 check_antennas
 

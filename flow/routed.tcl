@@ -1,6 +1,5 @@
-# Steps on a routed database, for the repair and ECO stages. The loop of router calls in
-# route_in_detail (flow/load.tcl) is the same as route_calls here; load.tcl is an input of every
-# stage, so it keeps its copy until the stages before routing change anyway.
+# Steps on a routed database, for the repair and ECO stages. The router's calls (route_calls) and
+# its trials are in flow/load.tcl, which the detailed-route stage shares.
 
 # Layout tool steps that only these stages call, by the flow's own names; tools/ supplies them where
 # the tool has them.
@@ -24,13 +23,6 @@ proc flow_net_max_length {length nets} {}
 proc flow_extract {rules} {
   extract_parasitics -ext_model_file $rules
 }
-# A trial that can be taken back, wires and all, where the layout tool offers one; tools/ supplies
-# it. flow_trial_begin returns 1 when it has opened one, and flow_trial_end keeps it (1) or takes
-# it back (0).
-proc flow_trial_begin {} {
-  return 0
-}
-proc flow_trial_end {keep} {}
 
 if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
   set route_hooks [file join [file dirname $::env(FLOW_TOOL_HOOKS)] route_hooks.tcl]
@@ -49,38 +41,6 @@ proc time_extracted {output} {
   write_spef ${output}_min.spef
   read_spef -corner slow ${output}_max.spef
   read_spef -corner fast ${output}_min.spef
-}
-
-# The router's count of violations on the wires as they stand, kept here because a call that is
-# taken back leaves the router's own figure at that call's end.
-set ::route_count -1
-
-# Calls of the router while its count falls, up to ROUTE_CALLS. A call after the first that ends
-# with no fewer violations than it began with is taken back where the tool can: on the layout of
-# runs/r19 such calls ended up to 1,046 violations above their start (1,525 to 2,571 in trial h2).
-proc route_calls {} {
-  route_call
-  set ::route_count [detailed_route_num_drvs]
-  for {set call 2} {$call <= $::env(ROUTE_CALLS) && $::route_count > 0} {incr call} {
-    set before $::route_count
-    set trial [flow_trial_begin]
-    route_call
-    set after [detailed_route_num_drvs]
-    puts "route call $call: $before violations before, $after after"
-    if {$after >= $before} {
-      if {$trial} {
-        flow_trial_end 0
-        puts "route call $call taken back: $before violations"
-      } else {
-        set ::route_count $after
-      }
-      break
-    }
-    if {$trial} {
-      flow_trial_end 1
-    }
-    set ::route_count $after
-  }
 }
 
 # Half the perimeter of the box round a net's pins, in microns.
