@@ -12,16 +12,3 @@ proc flow_net_max_length {length nets} {
 proc flow_extract {rules} {
   extract_parasitics -ext_model_file $rules -allow_connection_faults
 }
-
-proc flow_trial_begin {} {
-  begin_trial
-  return 1
-}
-
-proc flow_trial_end {keep} {
-  if {$keep} {
-    end_trial -keep
-  } else {
-    end_trial -undo
-  }
-}
