@@ -248,6 +248,8 @@ r21 t9, t7 and a screen on  GDS, partial (fff)   +0.081    not read   +0.070   5
 C3's east end
 r21 revision A of 641e926   GDS, sign-off (ggg)  +0.081    not read   +0.070   5,085 tracks           0     577,931 um2
 r21 revision B of 641e926   GDS, sign-off (ggg)  +0.563    not read   +0.036   18,082 tracks          14763 644,010 um2
+r21 revision A of f40a2ae   GDS, sign-off (hhh)  +0.081    not read   +0.070   5,085 tracks           0     577,931 um2
+r21 revision B of f40a2ae   GDS, sign-off (hhh)  +0.563    not read   +0.036   18,082 tracks          14763 644,010 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -399,3 +401,7 @@ the same layout as the next row. (ggg) whole sign-off runs with
 ``--record`` of the committed files' layouts, in the working build:
 SIGNOFF PASS psfp, 29 passed, and SIGNOFF OPEN psfp_revb, 24 passed
 (run record r21).
+(hhh) a copy of the working build with the files of f40a2ae, whose every
+stage wrote the same DEF as 641e926's; whole sign-off runs with
+``--record``: SIGNOFF PASS psfp, 29 passed, and SIGNOFF OPEN psfp_revb, 24
+passed, with the same figures (run record r21).

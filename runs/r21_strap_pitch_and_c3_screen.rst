@@ -181,6 +181,32 @@ legalization in a table row that is 88% full then puts the big leaf buffers
 and the registers round them where room is left. The tree was not rebuilt
 for it.
 
+The flow of f40a2ae
+-------------------
+
+f25e8d9 and f40a2ae fold the loop of router calls of the detailed-route
+stage into ``route_calls`` (a call after the first that does not gain is
+taken back there too), make the antenna rounds of the detailed-route and
+repair stages one procedure, and move the router's antenna-bridge option
+and its trial steps behind the layout hooks in ``tools/``. A copy of the
+working build with the files of f40a2ae ran every stage of both revisions
+again: each stage wrote the same DEF as with 641e926's files, and the same
+netlist. Whole sign-off runs with ``--record`` of that copy::
+
+    SIGNOFF PASS psfp: 29 passed; not applicable: frozen, rebuilt, levels,
+      faults, record
+    SIGNOFF OPEN psfp_revb (not signed off): 24 passed; open: routing,
+      antenna, drc, lvs, clocks, electrical
+
+with the same recorded figures (``runs/signoff.csv`` unchanged), and
+revision B's setup, hold, clock pin slew, router and DRC counts as above.
+
+The own checks on that copy gave the figures above: region density misses
+(revision A's west strip 75.9%, table row 74.6%), clk_core 3.328 ns and
+0.416 ns at ss, four-state reset and scan shift (8 chains, 0 mismatches)
+pass; revision B's utilization (49.4%), region density and insertion delay
+(3.593 ns) miss as above, and its four-state reset and scan shift pass.
+
 Not done, and open
 ------------------
 
