@@ -143,6 +143,11 @@ static IR drop             0.29% (r20: 0.18%)    0.38% (r20: 0.19%)
 power                      150.0 mW              151.8 mW
 ========================== ===================== ======================
 
+Revision B's rows were then given r21's figures (among them the SRAM
+address pin below), and sign-off run again with ``--only
+antenna,electrical,clocks`` on revision B ended with all three OPEN under
+their rows and none FAIL.
+
 Revision A's setup margin at sign-off is thin: the worst end is the lane's
 ``mac_ready`` register of port 0, fed from its arrival register, at +0.081
 ns; the flow's own extraction read +0.11 ns at the end of the ECO stage.
