@@ -852,6 +852,14 @@ def run_meter(seed):
     case.express(6, 800, 0x64, corrupt=True, start=end + 300)
     case.preempt(7, 800, 0x64, start=end + 1200)
     case.read(METER_BASE + 4 * 122 + 2, end + 2400)
+
+    # a frame whose entry leaves metering off takes no tokens from the
+    # meter that the entry names: meter 123 has 1,000 bytes and no rates,
+    # and its committed bucket is read back after an 800-byte frame passes
+    case.filter(0x65, meter=123, meter_en=False)
+    case.meter(123, meter_words(tc=1000, cbs=100, te=0, ebs=0))
+    case.express(2, 800, 0x65, start=end + 600)
+    case.read(METER_BASE + 4 * 123 + 2, end + 2600)
     end += 2800
 
     # rate write, then a frame ending 0 to 30 cycles after the request
