@@ -49,7 +49,8 @@ $(FLOW_SC_LEF): $(SC_LEF)
 
 # The SRAM LEFs have no antenna values, so nets into them would pass the router's check whatever
 # their length. Each input pin gets the gate area of a small cell input, and sign-off reads the same
-# copies.
+# copies. The metal and gates inside an SRAM behind its pins are in its GDS only, and neither the
+# flow's antenna check nor sign-off's measures them.
 $(FLOW_DIR)/lef/%.lef: $(PLATFORM_LIBS)/sky130_sram_macros/lef/%.lef
 	@mkdir -p $(@D)
 	awk '{print} /DIRECTION INPUT/{print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@

@@ -10,8 +10,9 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 set tool_args [expr {[info exists ::env(GLOBAL_ROUTE_TOOL_ARGS)] ? $::env(GLOBAL_ROUTE_TOOL_ARGS) : ""}]
 global_route -verbose -allow_congestion -congestion_report_file $::env(FLOW_OUTPUT)_congestion.rpt {*}$tool_args
 
-# SRAM input pins carry no antenna values, so the diodes here cover the cell inputs only
-# diodes alone, since repeaters put in here are never sized for the wires that follow
+# Diodes where a wire breaks an antenna rule, on cell inputs and on the SRAM input pins, which carry
+# the gate area of the flow's copies of the SRAM LEFs; diodes alone, since repeaters put in here are
+# never sized for the wires that follow
 repair_antennas -diode_only -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas
 
