@@ -47,11 +47,11 @@ help:
 # equivalence of the placed netlist, the early sign-off checks and the floorplan check
 CI_STEPS := test-model signoff-bench signoff-bench-revb synth check-table-inputs check-table-inputs-bad place equivalence-placed early \
   check-floorplan check-floorplan-bad pin-map-bad clock-tree-bad four-state-placed four-state-placed-bad \
-  check-doc-figures check-doc-figures-bad
+  check-doc-figures check-doc-figures-bad check-gds-antenna-bad
 
 # sign-off: the whole flow from a clean build to GDS, the whole sign-off run, and the checks of the
 # project's own on the routed design
-SIGNOFF_STEPS := views signoff-run check-layout clock-tree four-state-reset scan-shift-final $(REVB_SIGNOFF_STEPS)
+SIGNOFF_STEPS := views signoff-run check-layout check-gds-antenna clock-tree four-state-reset scan-shift-final $(REVB_SIGNOFF_STEPS)
 
 .PHONY: signoff signoff-run check-layout scan-shift-final
 

@@ -72,7 +72,7 @@ revb-views: revb-synth $(FLOW_DIR)/2_pins.def
 
 # revision B's sign-off and own checks on its final layout, beside revision A's
 REVB_UTILIZATION_MAX := 48
-REVB_SIGNOFF_STEPS := revb-views signoff-run-revb check-layout-revb clock-tree-revb four-state-reset-revb \
+REVB_SIGNOFF_STEPS := revb-views signoff-run-revb check-layout-revb check-gds-antenna-revb clock-tree-revb four-state-reset-revb \
   scan-shift-final-revb
 
 .PHONY: signoff-run-revb check-layout-revb clock-tree-revb four-state-reset-revb scan-shift-final-revb

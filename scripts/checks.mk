@@ -56,3 +56,32 @@ check-doc-figures-bad:
 	    || { echo "bad specification ($$name) not rejected (exit $$status)"; exit 1; }; \
 	done
 	@echo "document figure check: both bad copies rejected"
+
+# Antenna ratios of met1 to met4 on the GDS, with the metal and gates inside the SRAMs and cells, and
+# with the nets as the drawn shapes join them, which sign-off's antenna check, judging each net of the
+# database on its own wires and the LEF views, does not see
+GDS_ANTENNA = $(CHECKS_PYTHON) scripts/gds_antenna.py --threads $(THREADS)
+
+.PHONY: check-gds-antenna check-gds-antenna-revb check-gds-antenna-bad
+
+check-gds-antenna: views
+	@mkdir -p $(CHECKS_DIR)
+	$(GDS_ANTENNA) --gds $(FLOW_DIR)/psfp.gds --report $(CHECKS_DIR)/gds_antenna.lyrdb
+
+check-gds-antenna-revb: revb-views
+	@mkdir -p $(CHECKS_DIR)
+	$(GDS_ANTENNA) --gds $(REVB_FLOW_DIR)/psfp.gds --report $(CHECKS_DIR)/gds_antenna_revb.lyrdb
+
+# A drawn GDS with two gates under 100 um of met1: the one with no diffusion joined must fail the 400
+# bar of met1, and no other line may fail, so the one with a diode joined must pass.
+check-gds-antenna-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@klayout -b -r scripts/gds_antenna_bad.py -rd out=$(abspath $(CHECKS_DIR))/gds_antenna_bad.gds
+	@status=0; $(GDS_ANTENNA) --gds $(CHECKS_DIR)/gds_antenna_bad.gds --report $(CHECKS_DIR)/gds_antenna_bad.lyrdb \
+	  > $(CHECKS_DIR)/gds_antenna_bad.txt || status=$$?; \
+	cat $(CHECKS_DIR)/gds_antenna_bad.txt; \
+	test $$status -eq 1 && test "$$(grep -c '^FAIL' $(CHECKS_DIR)/gds_antenna_bad.txt)" -eq 1 \
+	  && grep -q '^FAIL met1 no diffusion: 1 shapes on 1 islands' $(CHECKS_DIR)/gds_antenna_bad.txt \
+	  && test "$$(grep -c '^PASS' $(CHECKS_DIR)/gds_antenna_bad.txt)" -eq 7 \
+	  || { echo "bad GDS not rejected as drawn (exit $$status)"; exit 1; }
+	@echo "GDS antenna check: the bad GDS rejected on met1 alone"
