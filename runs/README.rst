@@ -250,6 +250,8 @@ r21 revision A of 641e926   GDS, sign-off (ggg)  +0.081    not read   +0.070   5
 r21 revision B of 641e926   GDS, sign-off (ggg)  +0.563    not read   +0.036   18,082 tracks          14763 644,010 um2
 r21 revision A of f40a2ae   GDS, sign-off (hhh)  +0.081    not read   +0.070   5,085 tracks           0     577,931 um2
 r21 revision B of f40a2ae   GDS, sign-off (hhh)  +0.563    not read   +0.036   18,082 tracks          14763 644,010 um2
+r22 revision A of a571b8c   GDS, sign-off (iii)  +0.081    not read   +0.070   5,085 tracks           0     577,931 um2
+r22 revision B of a571b8c   GDS, sign-off (iii)  +0.563    not read   +0.036   18,082 tracks          14763 644,010 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -405,3 +407,10 @@ SIGNOFF PASS psfp, 29 passed, and SIGNOFF OPEN psfp_revb, 24 passed
 stage wrote the same DEF as 641e926's; whole sign-off runs with
 ``--record``: SIGNOFF PASS psfp, 29 passed, and SIGNOFF OPEN psfp_revb, 24
 passed, with the same figures (run record r21).
+(iii) a clean build of commit e6ba275 on a new machine of the same kind,
+run again from the global-route stage with the files of a571b8c; every stage
+wrote the same DEF as e6ba275's, which is r21's. Whole sign-off runs with
+``--record``: SIGNOFF PASS psfp, 29 passed, and SIGNOFF OPEN psfp_revb, 24
+passed, with the same figures; the overflow column is r21's route-cut
+count on that DEF. The GDS antenna check passed for A and failed for B
+(run record r22).
