@@ -37,6 +37,7 @@ help:
 	@echo "make route        global and detailed routing with antenna repair"
 	@echo "make views        fill, parasitics and the hand-off views (DEF, netlist, SPEF, SDC, GDS)"
 	@echo "make clock-tree   insertion delay and skew of both clock trees on the final layout, every corner and mode"
+	@echo "make check-gds-antenna  antenna ratios of met1 to met4 on the GDS, with the SRAMs' and cells' own layout (-revb for revision B)"
 	@echo "make four-state-reset  no control output unknown after reset, on the final netlist"
 	@echo "make signoff      everything from a clean build to GDS, the whole sign-off run and the own checks"
 	@echo "make model        protocol models"
