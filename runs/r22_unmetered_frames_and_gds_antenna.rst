@@ -79,6 +79,13 @@ technology LEF's side-area table, (0 400) (0.0125 400) (0.0225 2609) (22.5
 - with diffusion joined, 2,600 plus 400 per um2 of it, the line through the
   table's last two points.
 
+A first version of the deck judged every island with diffusion joined
+against a flat 2,609. On revision A's GDS it failed 11 shapes on met3 and
+1,396 on met4, among them the grid's met4 straps, whose supply nets join
+the decap cells' gates and a large diffusion; the bar with diffusion was
+then made to rise with the diffusion as the table does, and the run above
+is of that deck.
+
 It leaves out the cut layers, li1 and met5 (the grid alone), diffusion
 areas under 0.0225 um2, which it judges at 2,600 and more where the table
 gives 400 to 2,609, and diffusion areas over 22.5 um2, where its line goes
