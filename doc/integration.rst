@@ -9,9 +9,9 @@ south edge. Nothing connects on the north edge. The die is 1610.36 x
 2574.56 um, which the specification's Floorplan section fixes for both
 revisions, with every pin.
 
-The floorplan inside that outline does not route clean: its global route
-overflows (run records r10 and r15), and the routed layouts of run record
-r15 keep the router's violations. The edge, layer and position of every pin are
+Revision A's layout in that outline routes clean and is signed off (run
+record r21); revision B's route is open, with the router's violations. The
+edge, layer and position of every pin are
 those of the layout of commit 5829aa4, which revision B copies pin for pin,
 and they stay as they are. Every figure that is measured on a layout names
 its run record. Figures from run record r07 were taken in the first, larger
@@ -89,26 +89,26 @@ The block's own trees have an insertion delay of at most 3.5 ns and a skew
 within 0.7 ns by the specification, and the MAC and buffer-writer trees are
 balanced to the insertion delay at the clock pins. Insertion delay is the
 late arrival from the clock pin at each register and SRAM clock pin,
-derates included. Run record r17 measured on the routed layouts of its clean
-clone: revision A's route is closed, and revision B's is left open with the
-router's violations:
+derates included. The clock-tree check (``make clock-tree``) read these
+on the routed layouts of run record r21, in run record r23; revision A's
+route is closed, and revision B's is open with the router's violations:
 
 ======== ======== ======== ============= =========== ========
 clock    revision corner   earliest (ns) latest (ns) skew (ns)
 ======== ======== ======== ============= =========== ========
-clk_core A        ss       2.923         3.423       0.499
-clk_core A        ff       1.125         1.358       0.232
-clk_reg  A        ss       2.928         3.066       0.138
-clk_reg  A        ff       1.140         1.197       0.057
-clk_core B        ss       2.936         3.540       0.604
-clk_core B        ff       1.111         1.394       0.282
-clk_reg  B        ss       3.084         3.362       0.279
-clk_reg  B        ff       1.181         1.325       0.144
+clk_core A        ss       2.913         3.328       0.416
+clk_core A        ff       1.110         1.350       0.240
+clk_reg  A        ss       2.308         2.477       0.169
+clk_reg  A        ff       0.915         0.993       0.078
+clk_core B        ss       3.028         3.593       0.566
+clk_core B        ff       1.157         1.450       0.293
+clk_reg  B        ss       2.837         3.309       0.472
+clk_reg  B        ff       1.109         1.292       0.183
 ======== ======== ======== ============= =========== ========
 
 Shift mode reads the same figures. Revision A's trees meet both limits.
-Revision B's clk_core reaches 3.540 ns at ss, over the 3.5 ns limit, and its
-figures will move once its route is closed, so a chip's trees can be
+Revision B's clk_core reaches 3.593 ns at ss, over the 3.5 ns limit, on a
+layout whose route is open, so its figures will move; a chip's trees can be
 balanced to revision A's figures only.
 
 Port budgets
@@ -146,8 +146,9 @@ each input and 0.010 pF on each port. A weaker driver or a larger load
 needs the chip's own timing run with the Liberty model.
 
 Run record r07 met every budget, with a skew of 0.34 ns between the port
-registers. The whole sign-off run of run record r17 timed these budgets in
-both modes on revision A's frozen outline and met them.
+registers. The whole sign-off runs of run records r21 and r22 timed these
+budgets in both modes on revision A's layout in the frozen outline and met
+them.
 
 Resets
 ------
@@ -238,10 +239,11 @@ pin             dir   use
 
 All flops are scan flops in eight chains. Chains 0 to 6 hold the
 ``clk_core`` flops, balanced within 1%, and chain 7 the ``clk_reg`` flops.
-In run record r07 chains 0 to 6 held 1,412 or 1,413 flops and chain 7 held
-87, and a shift of 4,312 bits through each chain gave no mismatch. Chains
-are stitched by placement, so their lengths change with each layout, and
-those of the present outline are not yet recorded. The tester holds both
+Chains are stitched by placement, so their lengths change with each
+layout. In the routed layouts of run record r21 chains 0 to 6 hold 1,412
+flops each in revision A and 1,595 or 1,596 in revision B, and chain 7
+holds 87 in both (read in run record r23), and the scan-shift check of run
+record r21 shifted through every chain of both with no mismatch. The tester holds both
 resets high through the shift. Every chain ends on a flop with a reset, so
 ``scan_out`` is known after a reset in functional mode. ``scan_en`` and each
 reset reach their loads through a buffer tree of 24 loads a buffer.
@@ -266,11 +268,11 @@ the layout of commit 5829aa4, read at its power grid stage with
 ``scripts/pin_map.py``, each edge has 94 ``vssd1`` pins from 24.48 to
 2554.08 um and 93 ``vccd1`` pins from 38.08 to 2540.48 um.
 
-Run record r07 gives 149.5 mW in the sustained workload of the testbench
-and a static drop of 0.17% (3.0 mV) with 5 mW for each SRAM, fed at the
-strap ends. That drop is the block's own, with an ideal supply at its pins,
-and the chip's drop up to the strap ends adds to it. Power and drop are not
-yet measured in the present outline.
+Sign-off's power and drop checks of run record r21 give 150.0 mW and a
+static drop of 0.29% (5.27 mV) for revision A, and 151.8 mW and 0.38% (6.85
+mV) for revision B, with 5 mW for each SRAM, fed at the strap ends. That
+drop is the block's own, with an ideal supply at its pins, and the chip's
+drop up to the strap ends adds to it.
 
 The block uses met1 to met4 for signals and met1, met4 and met5 for power
 over its whole area. The LEF abstract blocks every occupied layer over the
@@ -305,11 +307,13 @@ view                         contents and what it rests on
 
 The SRAMs have a typical-corner timing view only (1.8 V, 25 C), which both
 models and every sign-off corner use with a derate of 10%. Every timing
-figure on a path through an SRAM is therefore an estimate. Run record r15
-made every view of both revisions from their routed layouts, whose routes
-are left open with the router's violations, so the views describe a layout
-that does not pass DRC or LVS, and the design is not signed off. The clock
-arrivals of those layouts are in the table under Clocks.
+figure on a path through an SRAM is therefore an estimate. Run record r21
+made every view of both revisions from their routed layouts (run record r22
+built the same layouts). Revision A's layout passes DRC and LVS and is
+signed off. Revision B's route is open with the router's violations, so its
+views describe a layout that does not pass DRC or LVS, and revision B is not
+signed off. The clock arrivals of those layouts are in the table under
+Clocks.
 
 Revision B
 ----------
@@ -334,6 +338,6 @@ changes the following:
 
 The latencies and the frame rate are those of revision A. Everything inside
 the outline is laid out again for revision B, so its insertion delay, port
-timing and views are its own (run record r14). Its cell area is 631,398 um2,
-48.4% of the free core, over the 48% bar by 5,242 um2 in run record r17, where
-its route is still open (623,475 um2 and 47.8% in run record r14).
+timing and views are its own (run record r14). Its cell area is 644,010 um2,
+49.4% of the free core, over the 48% bar by 17,854 um2 in run record r21,
+where its route is open.

@@ -236,7 +236,7 @@ run record r13 met the limits for revision A's ``clk_core`` only: one gate
 and one hub over both ends of the table row left ``clk_reg`` at 3.625 ns,
 and revision B's gates on two feeds left its ``clk_core`` at 3.531 ns. The
 present tree is that of run record r14; its figures on the latest routed
-layouts are in run record r17 and in the integration notes.
+layouts are in run record r21 and in the integration notes.
 
 Insertion delay is the late arrival from the clock pin at each register and
 SRAM clock pin, derates included. Skew is the spread of those arrivals over
@@ -347,42 +347,30 @@ the die's middle and reaches 150 um into C2 and C3, and the out pins lie
 within 300 um of the middle, so that each port's read data meets the bit
 slices near the middle rather than along the whole strip.
 
-On revision A's layouts of run records r14 and r15 the global route
-overflowed by 9,256 tracks, and the detailed router ended with 2,797 to
-21,300 violations, 44 to 58% of them in C3 under the meter table's write
-port (data pins at x 897 to 1102 on its foot), where the engine's meter
-logic, the request units, port 5's read side and the channel's through
-traffic meet; the global router named the same place its tightest, at 215%
-of what detailed routing can fill. Global placement now keeps C3 from x 780
-to 1120 at 30% density (a screen), which moves the engine's cells out of
-that stretch. The paths that the screen pushes apart (port 5's request unit,
-2.80 ns short on the global routes) are repaired on the global routes, where
-only ends under -0.5 ns are taken on, since that estimate reads about 0.9 ns
-below sign-off's extraction. On that layout (run record r16) the global
-route overflows by 7,548 tracks; the router's count falls to 2 shorts by
-the end of the detailed-route stage, in the keep-out at the north-east
-corner of port 5's SRAM, and to 0 in the repair stage's rounds, and an ECO
-stage on the routed database then repairs the setup that those rounds
-leave. Where the router cannot lay a net within its guides in the crowded
-write channels, it takes the net round the die's edge: nine nets of 2.4 to
-2.7 mm between pins 59 to 278 um apart in run record r16, seven of them over
-the slew limit. The ECO stage takes their wires away and routes them again
-first with a greatest length, which brought them to 85 to 338 um, and then
-recovers area by downsizing cells with setup slack (run record r17). Once
-the lanes reported their words to the request units (run records r18 and
-r19), the route came to the ECO stage open again, most of its violations at
-C3's east end, where C3's wires turn into the east strip past port 5's read
-pins and the meter table's corner. A screen of 35% over x 1,380 to 1,600
-um, y 940 to 1,115 um, with the thinner met4 straps, brings the router's
-count to 0 by the end of the detailed-route stage (run record r21).
-Revision B's larger engine does not fit this floorplan: its route ends with
-73,320 violations, most in the table row between the tables (run record
-r21). The lane fences fill the west strip to 75.9% and the engine the table
-row to 74.6% (r21). The study, with the
-floorplans tried and why each changed, is in run records r08, r10, r15 and
-r16. The outline of the first layouts was 1672 x 2675.2 um with a west strip
-of 140 um, a gap of 44.8 um, write channels of 128.6 um and read channels of
-66.5 um, and it routed clean at 34.8% utilization.
+Global placement keeps three kinds of stretch below full density
+(screens): C3 under the meter table's write port (data pins at x 897 to 1102
+on its foot), from x 780 to 1120 at 30%, where the engine's meter logic, the
+request units, port 5's read side and the channel's through traffic meet;
+the west halves of C1 to C4 (x 150 to 600), beside the west column's write
+pins, at 30%; and C3's east end with the east strip beside it (x 1,380 to
+1,600 um, y 940 to 1,115 um), where C3's wires turn into the strip past port
+5's read pins and the meter table's corner, at 35%. The flow's settings name
+the run record behind each screen. The paths that the screens push apart
+are repaired on the global routes only where they are under -0.5 ns, since
+that estimate reads about 0.9 ns below sign-off's extraction. Where the
+router takes a net far round its pins, the ECO stage takes its wires away
+and routes it again with a greatest length, and then recovers area by
+downsizing cells with setup slack.
+
+On revision A's layout (run record r21) the global route overflows by 5,085
+tracks, and the router's count is 0 at the end of the detailed-route stage
+and after the repair and ECO stages. The lane fences fill the west strip to
+75.9% and the engine the table row to 74.6%, over the 55% above. Revision
+B's larger engine does not fit this floorplan: its table row is 88.3% full,
+its global route overflows by 18,082 tracks, and its route ends with 73,320
+violations, most in the table row between the tables (run record r21). The
+floorplans tried and why each changed are in run records r08, r10, r15, r16
+and r21.
 
 SRAM top edges sit 0.8 um above a multiple of 6.9 um, a grid that routes into
 their top pins, and each SRAM has a 6 um keep-out. The channel heights are a
