@@ -55,19 +55,25 @@ revb-synth: revb-tree
 	$(REVB_MAKE) SYNTH_DIR=$(REVB_DIR)/synth synth
 
 # revision B layout
-# The flow runs on revision B's netlist with revision A's floorplan settings, and every pin takes the
-# layer and shape that it has in revision A's layout. Revision A places its pins once, ahead of the
-# grid, and no later stage moves them, so its pin stage is the source.
+# The flow runs on revision B's netlist with revision A's settings but for the assignments of
+# flow/settings_revb.mk, which give revision B's engine more room in the same outline, and every pin
+# takes the layer and shape that it has in revision A's layout. Revision A places its pins once, ahead
+# of the grid, and no later stage moves them, so its pin stage is the source.
 REVB_FLOW_DIR := $(BUILD)/flow_revb
-REVB_FLOW = $(MAKE) --no-print-directory FLOW_NETLIST=$(REVB)/synth/psfp.v FLOW_DIR=$(REVB_FLOW_DIR) \
-  FLOW_PINS_DEF=$(FLOW_DIR)/2_pins.def FLOW_SDC=$(REVB)/constraints/psfp_func.sdc
+REVB_FLOW_SETTINGS := $(REVB_FLOW_DIR)/settings.mk
+REVB_FLOW = $(MAKE) --no-print-directory FLOW_SETTINGS=$(REVB_FLOW_SETTINGS) FLOW_NETLIST=$(REVB)/synth/psfp.v \
+  FLOW_DIR=$(REVB_FLOW_DIR) FLOW_PINS_DEF=$(FLOW_DIR)/2_pins.def FLOW_SDC=$(REVB)/constraints/psfp_func.sdc
 
 .PHONY: revb-views revb-place
 
-revb-place: revb-synth $(FLOW_DIR)/2_pins.def
+$(REVB_FLOW_SETTINGS): $(FLOW_SETTINGS) flow/settings_revb.mk scripts/merge_settings.py
+	@mkdir -p $(@D)
+	python3 scripts/merge_settings.py --base $(FLOW_SETTINGS) --override flow/settings_revb.mk --out $@
+
+revb-place: revb-synth $(FLOW_DIR)/2_pins.def $(REVB_FLOW_SETTINGS)
 	$(REVB_FLOW) place
 
-revb-views: revb-synth $(FLOW_DIR)/2_pins.def
+revb-views: revb-synth $(FLOW_DIR)/2_pins.def $(REVB_FLOW_SETTINGS)
 	$(REVB_FLOW) views
 
 # revision B's sign-off and own checks on its final layout, beside revision A's
@@ -82,7 +88,7 @@ signoff-run-revb: revb-views
 
 check-layout-revb: revb-views
 	$(FLOW_CHECK) --final --utilization-max $(REVB_UTILIZATION_MAX) --def $(REVB_FLOW_DIR)/psfp.def \
-	  --settings $(FLOW_SETTINGS) --report $(REVB_FLOW_DIR)/layout_check.txt
+	  --settings $(REVB_FLOW_SETTINGS) --report $(REVB_FLOW_DIR)/layout_check.txt
 
 clock-tree-revb: revb-views
 	$(MAKE) --no-print-directory clock-tree CLOCK_TREE_NETLIST=$(REVB_FLOW_DIR)/psfp.v \
