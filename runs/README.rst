@@ -252,6 +252,21 @@ r21 revision A of f40a2ae   GDS, sign-off (hhh)  +0.081    not read   +0.070   5
 r21 revision B of f40a2ae   GDS, sign-off (hhh)  +0.563    not read   +0.036   18,082 tracks          14763 644,010 um2
 r22 revision A of a571b8c   GDS, sign-off (iii)  +0.081    not read   +0.070   5,085 tracks           0     577,931 um2
 r22 revision B of a571b8c   GDS, sign-off (iii)  +0.563    not read   +0.036   18,082 tracks          14763 644,010 um2
+r23 b3, revision B, C2 and  detailed route (kkk) not read  not read   not read 10,496 tracks (jjj)    not   not read
+C3 three steps taller                                                                                 run
+r23 b4, four steps          ECO stage (kkk)      not read  not read   not read 12,597 tracks (jjj)    not   646,611 um2
+                                                                                                      run
+r23 b5, b4 without the      detailed route (kkk) not read  not read   not read 15,778 tracks (jjj)    not   not read
+west screens of C2 and C3                                                                             run
+r23 k5, five steps          ECO stage (kkk)      not read  not read   not read 11,839 tracks (jjj)    not   640,846 um2
+                                                                                                      run
+r23 k6, six steps           detailed route (kkk) not read  not read   not read 16,179 tracks (jjj)    not   not read
+                                                                                                      run
+r23 k5s, k5 and a screen    detailed route (kkk) not read  not read   not read 9,990 tracks (jjj)     not   not read
+in C2                                                                                                 run
+r23 k5 with draws 1 to 4    detailed route (kkk) not read  not read   not read 12,114 to 16,419       not   not read
+                                                                               tracks (jjj)           run
+r23 revision B of 36f9dc7   GDS, sign-off (lll)  +0.951    not read   +0.039   9,260 tracks           678   640,846 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -414,3 +429,15 @@ wrote the same DEF as e6ba275's, which is r21's. Whole sign-off runs with
 passed, with the same figures; the overflow column is r21's route-cut
 count on that DEF. The GDS antenna check passed for A and failed for B
 (run record r22).
+(jjj) the global router's total after its first full route, on copies of
+the working build with revision B's netlist of d63699b and only the
+settings changed (run record r23). (kkk) the router's count at the end of
+the detailed-route stage: b3 41,250, b4 4,883 (3,415 after its ECO stage),
+b5 67,401, k5 2,561 (2,866 after its ECO stage), k6 4,113, k5s 2,617, and
+3,663 to 4,481 over draws 1 to 4 of k5; no sign-off (run record r23).
+(lll) whole sign-off runs with ``--record`` of the working build's layout
+of 36f9dc7, the same DEF as k5's: the first ended in SIGNOFF FAIL
+psfp_revb, 24 passed, failing only on the pending row of the clock pin
+slew with nothing under it; with that row removed and the others given the
+new figures, the second ended in SIGNOFF OPEN psfp_revb, 25 passed; the
+overflow column is the route-cut count (run record r23).
