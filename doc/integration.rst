@@ -10,7 +10,8 @@ south edge. Nothing connects on the north edge. The die is 1610.36 x
 revisions, with every pin.
 
 Revision A's layout in that outline routes clean and is signed off (run
-record r21); revision B's route is open, with the router's violations. The
+record r21); revision B's route is open, with the router's violations (run
+record r23). The
 edge, layer and position of every pin are
 those of the layout of commit 5829aa4, which revision B copies pin for pin,
 and they stay as they are. Every figure that is measured on a layout names
@@ -90,8 +91,9 @@ within 0.7 ns by the specification, and the MAC and buffer-writer trees are
 balanced to the insertion delay at the clock pins. Insertion delay is the
 late arrival from the clock pin at each register and SRAM clock pin,
 derates included. The clock-tree check (``make clock-tree``) read these
-on the routed layouts of run record r21, in run record r23; revision A's
-route is closed, and revision B's is open with the router's violations:
+on revision A's routed layout of run record r21 and on revision B's of run
+record r23, both in run record r23; revision A's route is closed, and
+revision B's is open with the router's violations:
 
 ======== ======== ======== ============= =========== ========
 clock    revision corner   earliest (ns) latest (ns) skew (ns)
@@ -100,14 +102,14 @@ clk_core A        ss       2.913         3.328       0.416
 clk_core A        ff       1.110         1.350       0.240
 clk_reg  A        ss       2.308         2.477       0.169
 clk_reg  A        ff       0.915         0.993       0.078
-clk_core B        ss       3.028         3.593       0.566
-clk_core B        ff       1.157         1.450       0.293
-clk_reg  B        ss       2.837         3.309       0.472
-clk_reg  B        ff       1.109         1.292       0.183
+clk_core B        ss       2.965         3.529       0.565
+clk_core B        ff       1.124         1.421       0.297
+clk_reg  B        ss       2.906         3.075       0.168
+clk_reg  B        ff       1.126         1.189       0.063
 ======== ======== ======== ============= =========== ========
 
 Shift mode reads the same figures. Revision A's trees meet both limits.
-Revision B's clk_core reaches 3.593 ns at ss, over the 3.5 ns limit, on a
+Revision B's clk_core reaches 3.529 ns at ss, over the 3.5 ns limit, on a
 layout whose route is open, so its figures will move; a chip's trees can be
 balanced to revision A's figures only.
 
@@ -147,8 +149,8 @@ needs the chip's own timing run with the Liberty model.
 
 Run record r07 met every budget, with a skew of 0.34 ns between the port
 registers. The whole sign-off runs of run records r21 and r22 timed these
-budgets in both modes on revision A's layout in the frozen outline and met
-them.
+budgets in both modes on revision A's layout in the frozen outline, and
+those of run record r23 on revision B's, and met them.
 
 Resets
 ------
@@ -240,10 +242,10 @@ pin             dir   use
 All flops are scan flops in eight chains. Chains 0 to 6 hold the
 ``clk_core`` flops, balanced within 1%, and chain 7 the ``clk_reg`` flops.
 Chains are stitched by placement, so their lengths change with each
-layout. In the routed layouts of run record r21 chains 0 to 6 hold 1,412
-flops each in revision A and 1,595 or 1,596 in revision B, and chain 7
-holds 87 in both (read in run record r23), and the scan-shift check of run
-record r21 shifted through every chain of both with no mismatch. The tester holds both
+layout. In revision A's routed layout of run record r21 chains 0 to 6
+hold 1,412 flops each, and chain 7 holds 87 (read in run record r23); the
+scan-shift check of run record r21 shifted through every chain with no
+mismatch. Revision B's are listed in run record r23. The tester holds both
 resets high through the shift. Every chain ends on a flop with a reset, so
 ``scan_out`` is known after a reset in functional mode. ``scan_en`` and each
 reset reach their loads through a buffer tree of 24 loads a buffer.
@@ -268,9 +270,10 @@ the layout of commit 5829aa4, read at its power grid stage with
 ``scripts/pin_map.py``, each edge has 94 ``vssd1`` pins from 24.48 to
 2554.08 um and 93 ``vccd1`` pins from 38.08 to 2540.48 um.
 
-Sign-off's power and drop checks of run record r21 give 150.0 mW and a
-static drop of 0.29% (5.27 mV) for revision A, and 151.8 mW and 0.38% (6.85
-mV) for revision B, with 5 mW for each SRAM, fed at the strap ends. That
+Sign-off's power and drop checks give 150.0 mW and a static drop of 0.29%
+(5.27 mV) for revision A (run record r21), and 152.6 mW and 0.38% (6.90
+mV) for revision B (run record r23), with 5 mW for each SRAM, fed at the
+strap ends. That
 drop is the block's own, with an ideal supply at its pins, and the chip's
 drop up to the strap ends adds to it.
 
@@ -308,11 +311,11 @@ view                         contents and what it rests on
 The SRAMs have a typical-corner timing view only (1.8 V, 25 C), which both
 models and every sign-off corner use with a derate of 10%. Every timing
 figure on a path through an SRAM is therefore an estimate. Run record r21
-made every view of both revisions from their routed layouts (run record r22
-built the same layouts). Revision A's layout passes DRC and LVS and is
-signed off. Revision B's route is open with the router's violations, so its
-views describe a layout that does not pass DRC or LVS, and revision B is not
-signed off. The clock arrivals of those layouts are in the table under
+made every view of revision A from its routed layout (run record r22 built
+the same layout), and run record r23 every view of revision B. Revision A's
+layout passes DRC and LVS and is signed off. Revision B's route is open
+with the router's violations, so its views describe a layout that does not
+pass DRC or LVS, and revision B is not signed off. The clock arrivals of those layouts are in the table under
 Clocks.
 
 Revision B
@@ -337,7 +340,8 @@ changes the following:
   which the statistics block must count.
 
 The latencies and the frame rate are those of revision A. Everything inside
-the outline is laid out again for revision B, so its insertion delay, port
-timing and views are its own (run record r14). Its cell area is 644,010 um2,
-49.4% of the free core, over the 48% bar by 17,854 um2 in run record r21,
-where its route is open.
+the outline is laid out again for revision B, with C2 and C3 taller and C1
+and C4 shorter than in revision A, so its insertion delay, port timing and
+views are its own (run record r23). Its cell area is 640,846 um2, 49.1% of
+the free core, over the 48% bar by 14,690 um2, on a route that is open (run
+record r23).

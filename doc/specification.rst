@@ -339,6 +339,12 @@ rows 6-7            416.5 um   port buffers, write side to C4
 south channel       35.7 um    read capture of ports 6 and 7
 =================== ========== ==========================================
 
+Revision B's layout takes C2 and C3 34.5 um taller, 128.5 um each, and C1
+and C4 as much shorter, 66.4 um each, so that its larger engine has room in
+the engine region; the rows between move with the channels and the screens
+below with their rows, and the outline, every pin and all other settings
+are revision A's (``flow/settings_revb.mk``, run record r23).
+
 The engine region holds the engine, the lookup, the registers and the
 request units of all ports. It takes the table row's band and the halves of
 C2 and C3 beside it, short of a 14 um band along the port rows where their
@@ -366,11 +372,14 @@ On revision A's layout (run record r21) the global route overflows by 5,085
 tracks, and the router's count is 0 at the end of the detailed-route stage
 and after the repair and ECO stages. The lane fences fill the west strip to
 75.9% and the engine the table row to 74.6%, over the 55% above. Revision
-B's larger engine does not fit this floorplan: its table row is 88.3% full,
-its global route overflows by 18,082 tracks, and its route ends with 73,320
-violations, most in the table row between the tables (run record r21). The
-floorplans tried and why each changed are in run records r08, r10, r15, r16
-and r21.
+B's larger engine does not fit revision A's floorplan (run record r21). With
+its taller C2 and C3 (run record r23) its table row is 80.9% full and its
+west strip 78.9%, its global route overflows by 9,260 tracks, and its route
+ends with 2,866 violations, most where C2 crosses the meter table's
+north-west corner, where the meter's and port 3's read pins face each other
+and port 2's read data pass east, and in C3 between the meter table's write
+pins and port 5's read pins. The floorplans tried and why each changed are
+in run records r08, r10, r15, r16, r21 and r23.
 
 SRAM top edges sit 0.8 um above a multiple of 6.9 um, a grid that routes into
 their top pins, and each SRAM has a 6 um keep-out. The channel heights are a
@@ -574,11 +583,7 @@ leaves 1,304,491 um2 beside the 2,751,559 um2 of SRAM. Revision A fills
 43.4% of it. The bar of 48% allows 626,156 um2, 59,691 um2 more than
 revision A. Revision B at about 622,200 um2 comes to 47.7%, a margin of 0.3
 points (about 4,000 um2), so the estimate leaves little room for error. The
-added cells are placed with the engine in the south channel and the table
-row, whose density against the 55% cap is checked at the first placement
-of revision B. The routed layout of run record r11 has 627,853 um2 of
-cells, 48.1%, which misses the bar by 0.1 point on a route left open. Those
-of run records r12 and r13 have 623,751 um2 (47.8%) and 626,115 um2 (48.0%,
-41 um2 under the bar), the second with clock clusters of 24 pins in place
-of 30. That of run record r14 has 623,475 um2 (47.8%, 2,681 um2 under the
-bar), with clkbuf_8 leaves over clusters of up to six pins.
+added cells are placed with the engine in the engine region, whose density
+against the 55% cap is checked on every placement of revision B. Revision
+B's routed layout of the present RTL has 640,846 um2 of cells, 49.1%, over
+the bar by 14,690 um2, on a route that is open (run record r23).
