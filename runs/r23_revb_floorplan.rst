@@ -112,6 +112,12 @@ Further trials on k5:
 
 - eight router calls in place of four: the fifth took the count from 2,561
   to 2,445, and the trial was stopped;
+- the open limit at 3,000 in place of 1,000 (trial k5o), so that the route
+  of 2,561 gets antenna and repair rounds: the three antenna rounds (736,
+  59 and 48 nets) took the detailed-route stage to 2,216, but the repair
+  stage's electrical rounds took it to 3,875 and 4,406 while the slew and
+  load faults fell to 162 and 90, and its third round stood at 4,491; it
+  was stopped there, and the limit stays at 1,000;
 - the layout tool's options that trade slack for area (spend slack, and a
   lower price of period): 640,280 and 640,543 um2 at the global-route
   stage against k5's 640,838;
