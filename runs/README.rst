@@ -268,6 +268,9 @@ r23 k5 with draws 1 to 4    detailed route (kkk) not read  not read   not read 1
                                                                                tracks (jjj)           run
 r23 k5o, k5 with the open   repair stage (kkk)   not read  not read   not read 11,839 tracks (jjj)    not   not read
 limit at 3,000                                                                                        run
+r23 kA and kB, four steps   detailed route (kkk) not read  not read   not read 11,383 and 16,056      not   not read
+on one side, five on the                                                       tracks (jjj)           run
+other
 r23 revision B of 36f9dc7   GDS, sign-off (lll)  +0.951    not read   +0.039   9,260 tracks           678   640,846 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
@@ -436,7 +439,7 @@ the working build with revision B's netlist of d63699b and only the
 settings changed (run record r23). (kkk) the router's count at the end of
 the detailed-route stage: b3 41,250, b4 4,883 (3,415 after its ECO stage),
 b5 67,401, k5 2,561 (2,866 after its ECO stage), k6 4,113, k5s 2,617, and
-3,663 to 4,481 over draws 1 to 4 of k5; k5o 2,216 after its antenna
+3,663 to 4,481 over draws 1 to 4 of k5, kA 2,975 and kB 4,842; k5o 2,216 after its antenna
 rounds and 3,875 to 4,491 in its repair rounds, stopped; no sign-off (run
 record r23).
 (lll) whole sign-off runs with ``--record`` of the working build's layout

@@ -82,6 +82,10 @@ k5s       k5 and a screen of 30% over C2 from x 780    83.1%     9,990    2,617
           to 1,120 um
 k5t       k5s and a screen of 30% over C3 from x       not read  not run  detailed placement
           1,120 to 1,380 um                                               failed (a)
+kA        five steps north of the table row, four      78.6%     11,383   2,975
+          south (C1 66.4, C2 128.5, C3 121.6 and C4
+          73.3 um)
+kB        four steps north, five south                 78.3%     16,056   4,842
 k5d1-4    k5 with placement draws 1 to 4 (draw 6       76.9% to  12,114   3,663 to 4,481
           is set)                                      77.0%     to
                                                                  16,419
@@ -212,6 +216,18 @@ Own checks on the same layout:
 
 What stays open in revision B
 -----------------------------
+
+Of the router's 2,865 markers in its report at the end of the ECO stage,
+1,101 lie in the west strip (x under 200 um), most where C4 and C1 meet it
+(y 400 to 600 um and 2,000 to 2,100 um), 663 in C2 where it crosses the
+meter table's north-west corner (x 700 to 1,100 um), 344 in the table row
+between the tables and 264 in C3 between the meter table's write pins and
+port 5's read pins (x 1,000 to 1,400 um). At the end of the
+detailed-route stage the west strip held 570 of 2,557; in between, the ECO
+stage routed again the 58 nets that the router had taken round the die,
+among them write data of the merge units, which run from the west strip
+into C1 and C4. Whether those new routes moved the markers into the west
+strip was not measured.
 
 The route does not close, so it gets no antenna or repair rounds, and the
 antenna, DRC, LVS and electrical classes follow from it. More router calls
