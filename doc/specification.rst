@@ -236,7 +236,8 @@ run record r13 met the limits for revision A's ``clk_core`` only: one gate
 and one hub over both ends of the table row left ``clk_reg`` at 3.625 ns,
 and revision B's gates on two feeds left its ``clk_core`` at 3.531 ns. The
 present tree is that of run record r14; its figures on the latest routed
-layouts are in run record r21 and in the integration notes.
+layouts are in run records r21 (revision A) and r23 (revision B) and in the
+integration notes.
 
 Insertion delay is the late arrival from the clock pin at each register and
 SRAM clock pin, derates included. Skew is the spread of those arrivals over
