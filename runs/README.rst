@@ -264,8 +264,8 @@ r23 k6, six steps           detailed route (kkk) not read  not read   not read 1
                                                                                                       run
 r23 k5s, k5 and a screen    detailed route (kkk) not read  not read   not read 9,990 tracks (jjj)     not   not read
 in C2                                                                                                 run
-r23 k5 with draws 1 to 4    detailed route (kkk) not read  not read   not read 12,114 to 16,419       not   not read
-                                                                               tracks (jjj)           run
+r23 k5 with draws 1 to 5, 7 detailed route (kkk) not read  not read   not read 10,444 to 16,419       not   not read
+and 8                                                                          tracks (jjj)           run
 r23 k5o, k5 with the open   repair stage (kkk)   not read  not read   not read 11,839 tracks (jjj)    not   not read
 limit at 3,000                                                                                        run
 r23 kA and kB, four steps   detailed route (kkk) not read  not read   not read 11,383 and 16,056      not   not read
@@ -438,10 +438,10 @@ count on that DEF. The GDS antenna check passed for A and failed for B
 the working build with revision B's netlist of d63699b and only the
 settings changed (run record r23). (kkk) the router's count at the end of
 the detailed-route stage: b3 41,250, b4 4,883 (3,415 after its ECO stage),
-b5 67,401, k5 2,561 (2,866 after its ECO stage), k6 4,113, k5s 2,617, and
-3,663 to 4,481 over draws 1 to 4 of k5, kA 2,975 and kB 4,842; k5o 2,216 after its antenna
-rounds and 3,875 to 4,491 in its repair rounds, stopped; no sign-off (run
-record r23).
+b5 67,401, k5 2,561 (2,866 after its ECO stage), k6 4,113, k5s 2,617, kA
+2,975, kB 4,842, and 2,266 to 4,481 over draws 1 to 5, 7 and 8 of k5
+(2,266 for draw 8); k5o 2,216 after its antenna rounds and 3,875 to 4,491
+in its repair rounds, stopped; no sign-off (run record r23).
 (lll) whole sign-off runs with ``--record`` of the working build's layout
 of 36f9dc7, the same DEF as k5's: the first ended in SIGNOFF FAIL
 psfp_revb, 24 passed, failing only on the pending row of the clock pin

@@ -89,6 +89,9 @@ kB        four steps north, five south                 78.3%     16,056   4,842
 k5d1-4    k5 with placement draws 1 to 4 (draw 6       76.9% to  12,114   3,663 to 4,481
           is set)                                      77.0%     to
                                                                  16,419
+k5d5,7,8  k5 with draws 5, 7 and 8                     not read  10,444   2,266 to 4,345
+                                                                 to
+                                                                 15,200
 ========= ============================================ ========= ======== ====================
 
 (a) too few sites left in the engine region: 25,883 short in b8.
@@ -97,8 +100,12 @@ The overflow of the first global route did not foretell the detailed
 route: b3 and b4 differ by a factor of eight at the detailed-route stage
 with overflows of 10,496 and 12,597. The screens on the west halves of C2
 and C3 matter to the route (b5), and the engine region has no room for
-more screens (b8, k5t). Over five draws with five steps, draw 6 routed
-best.
+more screens (b8, k5t). Over eight draws with five steps the
+detailed-route stage ended at 2,266 (draw 8), 2,561 (draw 6) and 3,663 to
+4,481 (the others). Draw 6, which revision A uses too, stays: draws 5, 7
+and 8 were routed after revision B's layout of draw 6 had been signed off,
+and 295 fewer violations would still leave the route over the open limit
+of 1,000.
 
 With five steps the region's boxes hold 409,384 um2 outside the SRAMs:
 242,096 um2 of cells at placement (59.1%) and 259,914 um2 at the end
