@@ -236,6 +236,14 @@ among them write data of the merge units, which run from the west strip
 into C1 and C4. Whether those new routes moved the markers into the west
 strip was not measured.
 
+In that stretch of C2 stand 233 of the 742 registers of the request units
+of ports 0 and 1, and 126 of ports 2, 3 and 7; among the nets that the
+router's markers there name are those registers' nets, the meter's read
+path (``u_engine.special_meter``, ``u_engine.u_meter.write_data``), clock
+spans and scan enable branches. Keeping the request units off that corner
+was not tried: the engine region beside it, the west half of C2, is screened
+to 30% for the route, and b8 and k5t show how little room the region has.
+
 The route does not close, so it gets no antenna or repair rounds, and the
 antenna, DRC, LVS and electrical classes follow from it. More router calls
 gain little (the fifth took 2,561 to 2,445), and the engine region has no
