@@ -584,7 +584,8 @@ leaves 1,304,491 um2 beside the 2,751,559 um2 of SRAM. Revision A fills
 43.4% of it. The bar of 48% allows 626,156 um2, 59,691 um2 more than
 revision A. Revision B at about 622,200 um2 comes to 47.7%, a margin of 0.3
 points (about 4,000 um2), so the estimate leaves little room for error. The
-added cells are placed with the engine in the engine region, whose density
-against the 55% cap is checked on every placement of revision B. Revision
+added cells are placed with the engine in the engine region, and the
+floorplan check holds revision B's final layout to the 55% cap per region
+(``make check-layout-revb``). Revision
 B's routed layout of the present RTL has 640,846 um2 of cells, 49.1%, over
 the bar by 14,690 um2, on a route that is open (run record r23).
