@@ -44,10 +44,11 @@ the gather's reach in the east and a 14 um band along the port rows. At the
 placement of r21 the region's boxes held 242,832 um2 of cells in 330,589
 um2 outside the SRAMs (73.5%), and the table row between the tables was
 86.8% full; on the final layout they held 259,476 um2 (78.5%), where
-revision A's hold 196,738 um2 (59.5%). A picture of the detailed router's
-violations over the placement showed them in the table row between the
-tables, at its foot, where the octet counts and limits stood, and in C3
-below it.
+revision A's hold 196,738 um2 (59.5%). Counted by 100 um tile, the
+violations of r21's detailed-route stage lay most densely at x 500 to 800
+um, y 1,000 to 1,200 um: the foot of the table row between the tables and
+C3 below it, where a picture of trial b3's placement shows the octet counts
+and limits.
 
 C1 and C4, the write channels, are 30% full. Every trial below took height
 from them and gave it to C2 and C3, in steps of the 6.9 um grid, so that the
@@ -89,8 +90,8 @@ kB        four steps north, five south                 78.3%     16,056   4,842
 k5d1-4    k5 with placement draws 1 to 4 (draw 6       76.9% to  12,114   3,663 to 4,481
           is set)                                      77.0%     to
                                                                  16,419
-k5d5,7,8  k5 with draws 5, 7 and 8                     not read  10,444   2,266 to 4,345
-                                                                 to
+k5d5,7,8  k5 with draws 5, 7 and 8                     77.0% to  10,444   2,266 to 4,345
+                                                       77.1%     to
                                                                  15,200
 ========= ============================================ ========= ======== ====================
 
