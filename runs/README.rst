@@ -252,18 +252,34 @@ r21 revision A of f40a2ae   GDS, sign-off (hhh)  +0.081    not read   +0.070   5
 r21 revision B of f40a2ae   GDS, sign-off (hhh)  +0.563    not read   +0.036   18,082 tracks          14763 644,010 um2
 r22 revision A of a571b8c   GDS, sign-off (iii)  +0.081    not read   +0.070   5,085 tracks           0     577,931 um2
 r22 revision B of a571b8c   GDS, sign-off (iii)  +0.563    not read   +0.036   18,082 tracks          14763 644,010 um2
+r23 b0, revision B, the     detailed route (kkk) not read  not read   not read 13,609 tracks (jjj)    not   not read
+settings of d63699b                                                                                   run
 r23 b3, revision B, C2 and  detailed route (kkk) not read  not read   not read 10,496 tracks (jjj)    not   not read
 C3 three steps taller                                                                                 run
 r23 b4, four steps          ECO stage (kkk)      not read  not read   not read 12,597 tracks (jjj)    not   646,611 um2
                                                                                                       run
 r23 b5, b4 without the      detailed route (kkk) not read  not read   not read 15,778 tracks (jjj)    not   not read
 west screens of C2 and C3                                                                             run
+r23 b6, b3 without the      global route (mmm)   not read  not read   not read 18,108 tracks (jjj)    not   not read
+west screens of C2 and C3                                                                             run
+r23 b7, b5 and a screen of  global route (mmm)   not read  not read   not read 24,389 tracks (jjj)    not   not read
+65% on the table row                                                                                  run
+r23 b8, b3 and a screen in  detailed placement   not read  not read   not read not run                not   not read
+C2                          failed (mmm)                                                              run
 r23 k5, five steps          ECO stage (kkk)      not read  not read   not read 11,839 tracks (jjj)    not   640,846 um2
                                                                                                       run
 r23 k6, six steps           detailed route (kkk) not read  not read   not read 16,179 tracks (jjj)    not   not read
                                                                                                       run
 r23 k5s, k5 and a screen    detailed route (kkk) not read  not read   not read 9,990 tracks (jjj)     not   not read
 in C2                                                                                                 run
+r23 k5t, k5s and a screen   detailed placement   not read  not read   not read not run                not   not read
+in C3                       failed (mmm)                                                              run
+r23 k5r8, k5 with eight     detailed route,      not read  not read   not read 11,839 tracks (jjj)    not   not read
+router calls                stopped (mmm)                                                             run
+r23 k5a, k5b and k5c, k5    global route (mmm)   not read  not read   not read 11,269 to 15,744       not   640,280 to
+with the tool's area                                                           tracks (jjj)           run   644,902 um2
+options, or placement
+without timing
 r23 k5 with draws 1 to 5, 7 detailed route (kkk) not read  not read   not read 10,444 to 16,419       not   not read
 and 8                                                                          tracks (jjj)           run
 r23 k5o, k5 with the open   repair stage (kkk)   not read  not read   not read 11,839 tracks (jjj)    not   not read
@@ -271,6 +287,8 @@ limit at 3,000                                                                  
 r23 kA and kB, four steps   detailed route (kkk) not read  not read   not read 11,383 and 16,056      not   not read
 on one side, five on the                                                       tracks (jjj)           run
 other
+r23 a4, revision A with     detailed route,      not read  not read   not read 8,980 tracks (jjj)     not   not read
+four steps                  stopped (mmm)                                                             run
 r23 revision B of 36f9dc7   GDS, sign-off (lll)  +0.951    not read   +0.039   9,260 tracks           678   640,846 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
@@ -437,11 +455,19 @@ count on that DEF. The GDS antenna check passed for A and failed for B
 (jjj) the global router's total after its first full route, on copies of
 the working build with revision B's netlist of d63699b and only the
 settings changed (run record r23). (kkk) the router's count at the end of
-the detailed-route stage: b3 41,250, b4 4,883 (3,415 after its ECO stage),
+the detailed-route stage: b0 78,646 (r21's DEF again), b3 41,250, b4 4,883 (3,415 after its ECO stage),
 b5 67,401, k5 2,561 (2,866 after its ECO stage), k6 4,113, k5s 2,617, kA
 2,975, kB 4,842, and 2,266 to 4,481 over draws 1 to 5, 7 and 8 of k5
 (2,266 for draw 8); k5o 2,216 after its antenna rounds and 3,875 to 4,491
-in its repair rounds, stopped; no sign-off (run record r23).
+in its repair rounds, stopped; no sign-off (run record r23). (mmm) copies
+of the working build as in (jjj): b6 and b7 were not routed past the
+global route; b8 and k5t stopped in detailed placement, too few sites left
+in the engine region (25,883 short in b8); k5r8 was stopped after its fifth
+router call (2,561 to 2,445); k5a (spend slack), k5b (a lower price of
+period) and k5c (global placement without timing) give the cell area at
+the global-route stage against k5's 640,838 um2; a4 overflowed by 8,980
+tracks against revision A's 5,217 and was stopped in its detailed route;
+no sign-off (run record r23).
 (lll) whole sign-off runs with ``--record`` of the working build's layout
 of 36f9dc7, the same DEF as k5's: the first ended in SIGNOFF FAIL
 psfp_revb, 24 passed, failing only on the pending row of the clock pin

@@ -122,7 +122,7 @@ and clk_core at 3.709 ns and 0.724 ns.
 
 Further trials on k5:
 
-- eight router calls in place of four: the fifth took the count from 2,561
+- eight router calls in place of four (k5r8): the fifth took the count from 2,561
   to 2,445, and the trial was stopped;
 - the open limit at 3,000 in place of 1,000 (trial k5o), so that the route
   of 2,561 gets antenna and repair rounds: the three antenna rounds (736,
@@ -131,10 +131,11 @@ Further trials on k5:
   load faults fell to 162 and 90, and its third round stood at 4,491; it
   was stopped there, and the limit stays at 1,000;
 - the layout tool's options that trade slack for area (spend slack, and a
-  lower price of period): 640,280 and 640,543 um2 at the global-route
-  stage against k5's 640,838;
-- global placement without timing: 582,756 um2 at placement (601,352), but
-  644,902 um2 at the global-route stage, since the repairs after the clock
+  lower price of period; trials k5a and k5b): 640,280 and 640,543 um2 at
+  the global-route stage against k5's 640,838, with first global-route
+  overflows of 12,131 and 11,269 tracks;
+- global placement without timing (k5c): 582,756 um2 at placement
+  (601,352), but 644,902 um2 at the global-route stage (overflow 15,744), since the repairs after the clock
   tree put the buffers back.
 
 Revision A with four steps (trial a4) overflowed by 8,980 tracks at its
