@@ -1,7 +1,7 @@
 diff -ruN pristine/rtl/psfp.sv work/rtl/psfp.sv
---- pristine/rtl/psfp.sv	2026-12-24 14:04:57.901154979 +0000
-+++ work/rtl/psfp.sv	2026-12-24 14:22:17.054599899 +0000
-@@ -137,6 +137,13 @@
+--- pristine/rtl/psfp.sv	2026-12-27 18:47:39.195903822 +0000
++++ work/rtl/psfp.sv	2026-12-27 18:47:39.309551998 +0000
+@@ -138,6 +138,13 @@
    logic         mtr_ack;
    logic [31:0]  mtr_rdata;
  
@@ -15,7 +15,15 @@ diff -ruN pristine/rtl/psfp.sv work/rtl/psfp.sv
    // eight receive ports
    for (genvar p = 0; p < 8; p++) begin : g_port
      logic        word_valid;
-@@ -305,6 +312,7 @@
+@@ -240,6 +247,7 @@
+       .clk             (clk_core),
+       .rst_n           (core_rst_n),
+       .test_mode       (test_mode),
++      .scan_en         (scan_en),
+       .accept          (accept),
+       .pin_start       (pin_start),
+       .pin_express     (pin_express),
+@@ -324,6 +332,7 @@
      .clk          (clk_core),
      .rst_n        (core_rst_n),
      .test_mode    (test_mode),
@@ -23,7 +31,7 @@ diff -ruN pristine/rtl/psfp.sv work/rtl/psfp.sv
      .gate_state   (gate_state),
      .gate_q       (gate_q),
      .rq_valid     (rq_valid),
-@@ -331,6 +339,12 @@
+@@ -350,6 +359,12 @@
      .mtr_wdata    (mtr_wdata),
      .mtr_ack      (mtr_ack),
      .mtr_rdata    (mtr_rdata),
@@ -36,7 +44,7 @@ diff -ruN pristine/rtl/psfp.sv work/rtl/psfp.sv
      .init_done    (init_done),
      .time_now     (time_now)
    );
-@@ -391,6 +405,12 @@
+@@ -411,6 +426,12 @@
      .mtr_wdata       (mtr_wdata),
      .mtr_ack         (mtr_ack),
      .mtr_rdata       (mtr_rdata),
@@ -49,9 +57,181 @@ diff -ruN pristine/rtl/psfp.sv work/rtl/psfp.sv
      .init_done       (init_done),
      .time_now        (time_now)
    );
+diff -ruN pristine/rtl/psfp_buffer_request.sv work/rtl/psfp_buffer_request.sv
+--- pristine/rtl/psfp_buffer_request.sv	2026-12-27 18:47:39.196093788 +0000
++++ work/rtl/psfp_buffer_request.sv	2026-12-27 18:47:39.308889236 +0000
+@@ -1,6 +1,7 @@
+ module psfp_buffer_request (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        scan_en,
+   input  logic        pin_start,
+   input  logic        pin_express,
+   input  logic [7:0]  pin_handle,
+@@ -236,10 +237,22 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
+-    if (lookup_push) begin
+-      lookup_express[lookup_tail] <= pin_express;
+-      lookup_handle[lookup_tail]  <= pin_handle;
++  // Each word of storage here loads through a clock gate of its own, in place of a multiplexer on each
++  // bit that holds it: in revision B those multiplexers took room in the engine region that its route
++  // needs (run record r24).
++  for (genvar slot = 0; slot < 2; slot++) begin : g_lookup_slot
++    logic slot_clock;
++
++    psfp_clock_gate u_clock_gate (
++      .clk     (clk),
++      .enable  (lookup_push && lookup_tail == 1'(slot)),
++      .scan_en (scan_en),
++      .gclk    (slot_clock)
++    );
++
++    always_ff @(posedge slot_clock) begin
++      lookup_express[slot] <= pin_express;
++      lookup_handle[slot]  <= pin_handle;
+     end
+   end
+ 
+@@ -256,13 +269,29 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
+-    if (early_push) begin
+-      early_entry <= response_entry;
+-    end
+-    if (early_push && early_count == 2'd1 && !early_pop) begin
+-      early_meter <= early_entry[ENTRY_BITS-1:FLT_METER_LSB];
+-    end
++  logic early_entry_clock;
++  logic early_meter_clock;
++
++  psfp_clock_gate u_early_entry_gate (
++    .clk     (clk),
++    .enable  (early_push),
++    .scan_en (scan_en),
++    .gclk    (early_entry_clock)
++  );
++
++  psfp_clock_gate u_early_meter_gate (
++    .clk     (clk),
++    .enable  (early_push && early_count == 2'd1 && !early_pop),
++    .scan_en (scan_en),
++    .gclk    (early_meter_clock)
++  );
++
++  always_ff @(posedge early_entry_clock) begin
++    early_entry <= response_entry;
++  end
++
++  always_ff @(posedge early_meter_clock) begin
++    early_meter <= early_entry[ENTRY_BITS-1:FLT_METER_LSB];
+   end
+ 
+   // reception registers
+@@ -280,15 +309,34 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
+-    for (int class_index = 0; class_index < 2; class_index++) begin
+-      if (start_valid && start_express == class_index[0]) begin
+-        frame_handle[class_index] <= start_handle;
+-        frame_lookup[class_index] <= start_lookup;
+-        frame_entry[class_index]  <= start_entry;
+-      end else if (response_frame[class_index]) begin
+-        frame_entry[class_index] <= response_entry;
+-      end
++  for (genvar class_index = 0; class_index < 2; class_index++) begin : g_class
++    logic start_here;
++    logic start_clock;
++    logic entry_clock;
++
++    assign start_here = start_valid && start_express == class_index[0];
++
++    psfp_clock_gate u_start_gate (
++      .clk     (clk),
++      .enable  (start_here),
++      .scan_en (scan_en),
++      .gclk    (start_clock)
++    );
++
++    psfp_clock_gate u_entry_gate (
++      .clk     (clk),
++      .enable  (start_here || response_frame[class_index]),
++      .scan_en (scan_en),
++      .gclk    (entry_clock)
++    );
++
++    always_ff @(posedge start_clock) begin
++      frame_handle[class_index] <= start_handle;
++      frame_lookup[class_index] <= start_lookup;
++    end
++
++    always_ff @(posedge entry_clock) begin
++      frame_entry[class_index] <= start_here ? start_entry : response_entry;
+     end
+   end
+ 
+@@ -350,19 +398,40 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
+-    if (response_done && response_target == TARGET_REQUEST) begin
+-      request_entry[response_slot] <= response_entry;
+-    end
+-    if (request_push) begin
+-      request_kind[request_tail]    <= end_frame ? REQ_FRAME : REQ_EVENT;
+-      request_express[request_tail] <= end_class || (end_event && end_express);
+-      request_handle[request_tail]  <= end_event ? 8'd0 : ended_handle;
+-      request_length[request_tail]  <= end_length;
+-      request_code[request_tail]    <= end_code;
+-      request_entry[request_tail]   <= ended_entry;
++  for (genvar slot = 0; slot < 4; slot++) begin : g_request_slot
++    logic push_here;
++    logic fields_clock;
++    logic entry_clock;
++
++    assign push_here = request_push && request_tail == 2'(slot);
++
++    psfp_clock_gate u_fields_gate (
++      .clk     (clk),
++      .enable  (push_here),
++      .scan_en (scan_en),
++      .gclk    (fields_clock)
++    );
++
++    psfp_clock_gate u_entry_gate (
++      .clk     (clk),
++      .enable  (push_here || (response_done && response_target == TARGET_REQUEST && response_slot == 2'(slot))),
++      .scan_en (scan_en),
++      .gclk    (entry_clock)
++    );
++
++    always_ff @(posedge fields_clock) begin
++      request_kind[slot]    <= end_frame ? REQ_FRAME : REQ_EVENT;
++      request_express[slot] <= end_class || (end_event && end_express);
++      request_handle[slot]  <= end_event ? 8'd0 : ended_handle;
++      request_length[slot]  <= end_length;
++      request_code[slot]    <= end_code;
+       // an end without a last word is an error, and the engine then never reads the gate
+-      request_gate[request_tail]    <= gate_count != 2'd0 ? gate_bit[0] : last_gate;
++      request_gate[slot]    <= gate_count != 2'd0 ? gate_bit[0] : last_gate;
++    end
++
++    // a push in the cycle of the slot's lookup response wins, as it is the later write
++    always_ff @(posedge entry_clock) begin
++      request_entry[slot] <= push_here ? ended_entry : response_entry;
+     end
+   end
+ 
 diff -ruN pristine/rtl/psfp_engine.sv work/rtl/psfp_engine.sv
---- pristine/rtl/psfp_engine.sv	2026-12-24 14:04:57.901622866 +0000
-+++ work/rtl/psfp_engine.sv	2026-12-24 14:44:50.968347830 +0000
+--- pristine/rtl/psfp_engine.sv	2026-12-27 18:47:39.196247787 +0000
++++ work/rtl/psfp_engine.sv	2026-12-27 18:47:39.202289540 +0000
 @@ -4,6 +4,7 @@
    input  logic         clk,
    input  logic         rst_n,
@@ -73,7 +253,7 @@ diff -ruN pristine/rtl/psfp_engine.sv work/rtl/psfp_engine.sv
    output logic         init_done,
    output logic [15:0]  time_now
  );
-@@ -91,10 +98,32 @@
+@@ -92,10 +99,32 @@
    logic [10:0] slot_max_sdu;
    logic        slot_sdu_en;
    logic        slot_gate_en;
@@ -106,7 +286,7 @@ diff -ruN pristine/rtl/psfp_engine.sv work/rtl/psfp_engine.sv
    logic [3:0]  check_code;
  
    logic        judge_frame;
-@@ -330,13 +359,27 @@
+@@ -345,13 +374,27 @@
        slot_max_sdu <= pick_entry[FLT_SDU_LSB +: 11];
        slot_sdu_en <= pick_entry[FLT_SDU_EN];
        slot_gate_en <= pick_entry[FLT_GATE_EN];
@@ -135,7 +315,7 @@ diff -ruN pristine/rtl/psfp_engine.sv work/rtl/psfp_engine.sv
    always_comb begin
      if (slot_code != EVT_NONE) begin
        check_code = slot_code;
-@@ -344,11 +387,92 @@
+@@ -359,11 +402,92 @@
        check_code = EVT_MAX_SDU;
      end else if (slot_gate_en & ~slot_gate_open) begin
        check_code = EVT_GATE_CLOSED;
@@ -229,8 +409,8 @@ diff -ruN pristine/rtl/psfp_engine.sv work/rtl/psfp_engine.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN pristine/rtl/psfp_pkg.sv work/rtl/psfp_pkg.sv
---- pristine/rtl/psfp_pkg.sv	2026-12-24 14:04:57.902038496 +0000
-+++ work/rtl/psfp_pkg.sv	2026-12-24 14:44:50.970487282 +0000
+--- pristine/rtl/psfp_pkg.sv	2026-12-27 18:47:39.196570552 +0000
++++ work/rtl/psfp_pkg.sv	2026-12-27 18:47:39.202572390 +0000
 @@ -58,6 +58,9 @@
    localparam logic [11:0] ADDR_ID     = 12'h100;
    localparam logic [11:0] ADDR_STATUS = 12'h101;
@@ -242,9 +422,28 @@ diff -ruN pristine/rtl/psfp_pkg.sv work/rtl/psfp_pkg.sv
 +  localparam logic [31:0] ID_REVISION_B = 32'h5053_4642;
  
  endpackage
+diff -ruN pristine/rtl/psfp_port_buffer.sv work/rtl/psfp_port_buffer.sv
+--- pristine/rtl/psfp_port_buffer.sv	2026-12-27 18:47:39.196662854 +0000
++++ work/rtl/psfp_port_buffer.sv	2026-12-27 18:47:39.309133954 +0000
+@@ -4,6 +4,7 @@
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic        test_mode,
++  input  logic        scan_en,
+   output logic        accept,
+   input  logic        pin_start,
+   input  logic        pin_express,
+@@ -278,6 +279,7 @@
+   psfp_buffer_request u_request (
+     .clk             (clk),
+     .rst_n           (rst_n),
++    .scan_en         (scan_en),
+     .pin_start       (pin_start),
+     .pin_express     (pin_express),
+     .pin_handle      (pin_handle),
 diff -ruN pristine/rtl/psfp_regs.sv work/rtl/psfp_regs.sv
---- pristine/rtl/psfp_regs.sv	2026-12-24 14:04:57.902231688 +0000
-+++ work/rtl/psfp_regs.sv	2026-12-24 14:44:56.517624998 +0000
+--- pristine/rtl/psfp_regs.sv	2026-12-27 18:47:39.196751591 +0000
++++ work/rtl/psfp_regs.sv	2026-12-27 18:47:39.202839842 +0000
 @@ -24,6 +24,12 @@
    output logic [31:0] mtr_wdata,
    input  logic        mtr_ack,
@@ -258,7 +457,7 @@ diff -ruN pristine/rtl/psfp_regs.sv work/rtl/psfp_regs.sv
    input  logic        init_done,
    input  logic [15:0] time_now
  );
-@@ -61,6 +67,9 @@
+@@ -62,6 +68,9 @@
    logic [31:0] access_rdata;
    logic        to_filter;
    logic        to_meter;
@@ -268,7 +467,7 @@ diff -ruN pristine/rtl/psfp_regs.sv work/rtl/psfp_regs.sv
    logic [31:0] local_rdata;
  
    // register side
-@@ -135,16 +144,37 @@
+@@ -136,16 +145,37 @@
    // core side
    assign to_filter = access_addr[11:8] == 4'h0;
    assign to_meter = access_addr[11:9] == 3'b001;
