@@ -11,7 +11,7 @@ revisions, with every pin.
 
 Revision A's layout in that outline routes clean and is signed off (run
 record r21); revision B's route is open, with the router's violations (run
-record r23). The
+records r23 and r24). The
 edge, layer and position of every pin are
 those of the layout of commit 5829aa4, which revision B copies pin for pin,
 and they stay as they are. Every figure that is measured on a layout names
@@ -342,6 +342,10 @@ changes the following:
 The latencies and the frame rate are those of revision A. Everything inside
 the outline is laid out again for revision B, with C2 and C3 taller and C1
 and C4 shorter than in revision A, so its insertion delay, port timing and
-views are its own (run record r23). Its cell area is 640,846 um2, 49.1% of
-the free core, over the 48% bar by 14,690 um2, on a route that is open (run
-record r23).
+views are its own. The figures of revision B in these notes are of its
+layout of commit 36f9dc7 (run record r23), whose cell area is 640,846 um2,
+49.1% of the free core, over the 48% bar by 14,690 um2, on a route that is
+open. Its layout of commit 20a20c7, with the request units' clock gates,
+had 654,249 um2 (50.2%) at the ECO stage's area recovery, and its route
+ends with 21 violations after the repair stage (run record r24); its
+clocks, timing and views have not been read yet.

@@ -163,6 +163,15 @@ Receive path of one port
    without a last word (an mPacket cut short) is an error, and the engine
    then never reads the bit.
 
+   Revision B only: each word of the request unit's storage (each slot of
+   the lookup queue, the early entry, its meter fields, each reception
+   register's handle and entry, and each request slot's fields and entry)
+   loads through a clock gate of its own (``psfp_clock_gate``), enabled
+   where the word is written, in place of a multiplexer on each bit that
+   holds it. A word that two writes can load in one cycle takes the later
+   one, as before. The behaviour is revision A's; synthesis of revision B
+   is 24,275 um2 smaller, most of it in the engine region (run record r24).
+
    Verdicts. ``vd_valid`` with ``vd_express`` gives the verdict of the oldest
    frame of that class that has none yet. The port offers a verdict on
    ``vrel_*`` when the class's order allows it, and drops the offer when

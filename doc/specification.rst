@@ -236,8 +236,9 @@ run record r13 met the limits for revision A's ``clk_core`` only: one gate
 and one hub over both ends of the table row left ``clk_reg`` at 3.625 ns,
 and revision B's gates on two feeds left its ``clk_core`` at 3.531 ns. The
 present tree is that of run record r14; its figures on the latest routed
-layouts are in run records r21 (revision A) and r23 (revision B) and in the
-integration notes.
+layouts are in run records r21 (revision A) and r23 (revision B's layout of
+commit 36f9dc7) and in the integration notes; revision B's layout of commit
+20a20c7 has not been read yet.
 
 Insertion delay is the late arrival from the clock pin at each register and
 SRAM clock pin, derates included. Skew is the spread of those arrivals over
@@ -340,11 +341,14 @@ rows 6-7            416.5 um   port buffers, write side to C4
 south channel       35.7 um    read capture of ports 6 and 7
 =================== ========== ==========================================
 
-Revision B's layout takes C2 and C3 34.5 um taller, 128.5 um each, and C1
-and C4 as much shorter, 66.4 um each, so that its larger engine has room in
+Revision B's layout takes C2 and C3 27.6 um taller, 121.6 um each, and C1
+and C4 as much shorter, 73.3 um each, so that its larger engine has room in
 the engine region; the rows between move with the channels and the screens
 below with their rows, and the outline, every pin and all other settings
-are revision A's (``flow/settings_revb.mk``, run record r23).
+are revision A's (``flow/settings_revb.mk``, run record r24). Revision B's
+RTL patch also loads each storage word of the request units through a clock
+gate of its own (Microarchitecture chapter), which takes their hold
+multiplexers, about 24,000 um2 in synthesis, out of the engine region.
 
 The engine region holds the engine, the lookup, the registers and the
 request units of all ports. It takes the table row's band and the halves of
@@ -373,14 +377,17 @@ On revision A's layout (run record r21) the global route overflows by 5,085
 tracks, and the router's count is 0 at the end of the detailed-route stage
 and after the repair and ECO stages. The lane fences fill the west strip to
 75.9% and the engine the table row to 74.6%, over the 55% above. Revision
-B's larger engine does not fit revision A's floorplan (run record r21). With
-its taller C2 and C3 (run record r23) its table row is 80.9% full and its
-west strip 78.9%, its global route overflows by 9,260 tracks, and its route
-ends with 2,866 violations, most where C2 crosses the meter table's
-north-west corner, where the meter's and port 3's read pins face each other
-and port 2's read data pass east, and in C3 between the meter table's write
-pins and port 5's read pins. The floorplans tried and why each changed are
-in run records r08, r10, r15, r16, r21 and r23.
+B's larger engine does not fit revision A's floorplan (run record r21).
+With C2 and C3 34.5 um taller (run record r23) its table row was 80.9% full
+and its west strip 78.9%, its global route overflowed by 9,260 tracks, and
+its route ended with 2,866 violations, most where C2 crosses the meter
+table's north-west corner and in C3 between the meter table's write pins
+and port 5's read pins. With the request units' clock gates and C2 and C3
+27.6 um taller (run record r24) the table row is 71.7% full and the west
+strip 72.8% at placement, and the detailed-route stage ends with 0
+violations; the repair stage that follows leaves 21. The floorplans tried
+and why each changed are in run records r08, r10, r15, r16, r21, r23 and
+r24.
 
 SRAM top edges sit 0.8 um above a multiple of 6.9 um, a grid that routes into
 their top pins, and each SRAM has a 6 um keep-out. The channel heights are a
@@ -587,5 +594,7 @@ points (about 4,000 um2), so the estimate leaves little room for error. The
 added cells are placed with the engine in the engine region, and the
 floorplan check holds revision B's final layout to the 55% cap per region
 (``make check-layout-revb``). Revision
-B's routed layout of the present RTL has 640,846 um2 of cells, 49.1%, over
-the bar by 14,690 um2, on a route that is open (run record r23).
+B's routed layout of commit 36f9dc7 had 640,846 um2 of cells, 49.1%, over
+the bar by 14,690 um2, on a route that is open (run record r23). Its layout
+of commit 20a20c7, with the request units' clock gates, had 654,249 um2,
+50.2%, at the ECO stage's area recovery (run record r24).

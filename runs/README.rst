@@ -290,6 +290,22 @@ other
 r23 a4, revision A with     detailed route,      not read  not read   not read 8,980 tracks (jjj)     not   not read
 four steps                  stopped (mmm)                                                             run
 r23 revision B of 36f9dc7   GDS, sign-off (lll)  +0.951    not read   +0.039   9,260 tracks           678   640,846 um2
+r24 g1, m60 and e96,        detailed route (ppp) not read  not read   not read 12,369 to 29,629       not   not read
+revision B's settings                                                          tracks (nnn)           run
+changed
+r24 sm10, slew and load     global route (qqq)   not read  not read   not read 12,584 tracks (nnn)    not   638,761 um2
+margins 10%                                                                                           run
+r24 rg1 and rg1d8, the      detailed route (ppp) not read  not read   not read 13,870 and 12,686      not   632,138 and
+request units' gates, five                                                     tracks (nnn)           run   632,584 um2
+steps                                                                                                       (qqq)
+r24 rg3 and rg3d8, the      detailed route (ppp) not read  not read   not read 10,068 and 11,471      not   not read
+gates, three steps                                                             tracks (nnn)           run
+r24 rg4, the gates, four    detailed route (ppp) not read  not read   not read 8,397 tracks (nnn)     not   644,230 um2
+steps                                                                                                 run
+r24 rg4d8, rg4d2 and rg4c5  detailed route (ppp) not read  not read   not read 14,342 and 19,559      not   not read
+                                                                               tracks (nnn)           run
+r24 revision B of 20a20c7   ECO stage (rrr)      not read  not read   not read 8,397 tracks (nnn)     not   654,249 um2
+                                                                                                      run   (rrr)
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -474,3 +490,18 @@ psfp_revb, 24 passed, failing only on the pending row of the clock pin
 slew with nothing under it; with that row removed and the others given the
 new figures, the second ended in SIGNOFF OPEN psfp_revb, 25 passed; the
 overflow column is the route-cut count (run record r23).
+(nnn) the global router's total after its first full route, on copies of
+the working build with only the settings or revision B's netlist changed
+(run record r24). (ppp) the router's count at the end of the
+detailed-route stage: g1 5,555, m60 3,944, e96 4,528; with the request
+units' clock gates rg1 3,169, rg1d8 2,966, rg3 3,589, rg3d8 3,681, rg4 0
+(7 after four calls, then an antenna round of 3,497 diodes and two calls),
+rg4d8 5,240, rg4d2 146,575 after its first call; rg4c5 (rg4 with a fifth
+call) was stopped at its antenna round; no sign-off (run record r24).
+(qqq) the cell area at the global-route stage, against 640,838 um2 for
+r23's k5; rg4's is at the end of its detailed-route stage (635,479 um2 at
+its global route).
+(rrr) ``make revb-views`` in the working build: the same DEF as rg4
+through the detailed-route stage (0 violations); 21 violations after the
+repair stage; cell area at the ECO stage's area recovery; no sign-off run
+recorded (run record r24).
