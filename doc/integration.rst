@@ -10,8 +10,8 @@ south edge. Nothing connects on the north edge. The die is 1610.36 x
 revisions, with every pin.
 
 Revision A's layout in that outline routes clean and is signed off (run
-record r21); revision B's route is open, with the router's violations (run
-records r23 and r24). The
+record r21); revision B's route is open, with 26 of the router's violations
+(run record r24). The
 edge, layer and position of every pin are
 those of the layout of commit 5829aa4, which revision B copies pin for pin,
 and they stay as they are. Every figure that is measured on a layout names
@@ -91,9 +91,9 @@ within 0.7 ns by the specification, and the MAC and buffer-writer trees are
 balanced to the insertion delay at the clock pins. Insertion delay is the
 late arrival from the clock pin at each register and SRAM clock pin,
 derates included. The clock-tree check (``make clock-tree``) read these
-on revision A's routed layout of run record r21 and on revision B's of run
-record r23, both in run record r23; revision A's route is closed, and
-revision B's is open with the router's violations:
+on revision A's routed layout of run record r21 (read in run record r23)
+and on revision B's of run record r24; revision A's route is closed, and
+revision B's is open with 26 of the router's violations:
 
 ======== ======== ======== ============= =========== ========
 clock    revision corner   earliest (ns) latest (ns) skew (ns)
@@ -102,14 +102,15 @@ clk_core A        ss       2.913         3.328       0.416
 clk_core A        ff       1.110         1.350       0.240
 clk_reg  A        ss       2.308         2.477       0.169
 clk_reg  A        ff       0.915         0.993       0.078
-clk_core B        ss       2.965         3.529       0.565
-clk_core B        ff       1.124         1.421       0.297
-clk_reg  B        ss       2.906         3.075       0.168
-clk_reg  B        ff       1.126         1.189       0.063
+clk_core B        ss       3.269         4.184       0.915
+clk_core B        ff       1.224         1.626       0.401
+clk_reg  B        ss       2.503         2.680       0.177
+clk_reg  B        ff       0.987         1.101       0.114
 ======== ======== ======== ============= =========== ========
 
 Shift mode reads the same figures. Revision A's trees meet both limits.
-Revision B's clk_core reaches 3.529 ns at ss, over the 3.5 ns limit, on a
+Revision B's clk_core reaches 4.184 ns at ss, over the 3.5 ns limit, with
+0.915 ns of skew, over 0.7 ns, behind the request units' clock gates, on a
 layout whose route is open, so its figures will move; a chip's trees can be
 balanced to revision A's figures only.
 
@@ -150,7 +151,7 @@ needs the chip's own timing run with the Liberty model.
 Run record r07 met every budget, with a skew of 0.34 ns between the port
 registers. The whole sign-off runs of run records r21 and r22 timed these
 budgets in both modes on revision A's layout in the frozen outline, and
-those of run record r23 on revision B's, and met them.
+those of run records r23 and r24 on revision B's, and met them.
 
 Resets
 ------
@@ -245,7 +246,8 @@ Chains are stitched by placement, so their lengths change with each
 layout. In revision A's routed layout of run record r21 chains 0 to 6
 hold 1,412 flops each, and chain 7 holds 87 (read in run record r23); the
 scan-shift check of run record r21 shifted through every chain with no
-mismatch. Revision B's are listed in run record r23. The tester holds both
+mismatch. Revision B's are listed in run record r23; on its layout of run
+record r24 the scan-shift check passed too. The tester holds both
 resets high through the shift. Every chain ends on a flop with a reset, so
 ``scan_out`` is known after a reset in functional mode. ``scan_en`` and each
 reset reach their loads through a buffer tree of 24 loads a buffer.
@@ -271,8 +273,8 @@ the layout of commit 5829aa4, read at its power grid stage with
 2554.08 um and 93 ``vccd1`` pins from 38.08 to 2540.48 um.
 
 Sign-off's power and drop checks give 150.0 mW and a static drop of 0.29%
-(5.27 mV) for revision A (run record r21), and 152.6 mW and 0.38% (6.90
-mV) for revision B (run record r23), with 5 mW for each SRAM, fed at the
+(5.27 mV) for revision A (run record r21), and 143.2 mW and 0.43% (7.68
+mV) for revision B (run record r24), with 5 mW for each SRAM, fed at the
 strap ends. That
 drop is the block's own, with an ideal supply at its pins, and the chip's
 drop up to the strap ends adds to it.
@@ -312,10 +314,10 @@ The SRAMs have a typical-corner timing view only (1.8 V, 25 C), which both
 models and every sign-off corner use with a derate of 10%. Every timing
 figure on a path through an SRAM is therefore an estimate. Run record r21
 made every view of revision A from its routed layout (run record r22 built
-the same layout), and run record r23 every view of revision B. Revision A's
+the same layout), and run record r24 every view of revision B. Revision A's
 layout passes DRC and LVS and is signed off. Revision B's route is open
-with the router's violations, so its views describe a layout that does not
-pass DRC or LVS, and revision B is not signed off. The clock arrivals of those layouts are in the table under
+with 26 of the router's violations, so its views describe a layout that
+does not pass LVS, and revision B is not signed off. The clock arrivals of those layouts are in the table under
 Clocks.
 
 Revision B
@@ -342,10 +344,7 @@ changes the following:
 The latencies and the frame rate are those of revision A. Everything inside
 the outline is laid out again for revision B, with C2 and C3 taller and C1
 and C4 shorter than in revision A, so its insertion delay, port timing and
-views are its own. The figures of revision B in these notes are of its
-layout of commit 36f9dc7 (run record r23), whose cell area is 640,846 um2,
-49.1% of the free core, over the 48% bar by 14,690 um2, on a route that is
-open. Its layout of commit 20a20c7, with the request units' clock gates,
-had 654,249 um2 (50.2%) at the ECO stage's area recovery, and its route
-ends with 21 violations after the repair stage (run record r24); its
-clocks, timing and views have not been read yet.
+views are its own (run record r24). Its cell area is 654,722 um2, 50.2% of
+the free core, over the 48% bar by 28,566 um2, on a route that ends with 26
+violations (run record r24); its layout of commit 36f9dc7 had 640,846 um2
+(run record r23).

@@ -236,9 +236,8 @@ run record r13 met the limits for revision A's ``clk_core`` only: one gate
 and one hub over both ends of the table row left ``clk_reg`` at 3.625 ns,
 and revision B's gates on two feeds left its ``clk_core`` at 3.531 ns. The
 present tree is that of run record r14; its figures on the latest routed
-layouts are in run records r21 (revision A) and r23 (revision B's layout of
-commit 36f9dc7) and in the integration notes; revision B's layout of commit
-20a20c7 has not been read yet.
+layouts are in run records r21 (revision A) and r24 (revision B) and in the
+integration notes.
 
 Insertion delay is the late arrival from the clock pin at each register and
 SRAM clock pin, derates included. Skew is the spread of those arrivals over
@@ -385,7 +384,7 @@ table's north-west corner and in C3 between the meter table's write pins
 and port 5's read pins. With the request units' clock gates and C2 and C3
 27.6 um taller (run record r24) the table row is 71.7% full and the west
 strip 72.8% at placement, and the detailed-route stage ends with 0
-violations; the repair stage that follows leaves 21. The floorplans tried
+violations; the repair and ECO stages that follow leave 21 and 26. The floorplans tried
 and why each changed are in run records r08, r10, r15, r16, r21, r23 and
 r24.
 
@@ -596,5 +595,5 @@ floorplan check holds revision B's final layout to the 55% cap per region
 (``make check-layout-revb``). Revision
 B's routed layout of commit 36f9dc7 had 640,846 um2 of cells, 49.1%, over
 the bar by 14,690 um2, on a route that is open (run record r23). Its layout
-of commit 20a20c7, with the request units' clock gates, had 654,249 um2,
-50.2%, at the ECO stage's area recovery (run record r24).
+of commit 20a20c7, with the request units' clock gates, has 654,722 um2,
+50.2% (run record r24).

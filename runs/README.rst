@@ -304,8 +304,7 @@ r24 rg4, the gates, four    detailed route (ppp) not read  not read   not read 8
 steps                                                                                                 run
 r24 rg4d8, rg4d2 and rg4c5  detailed route (ppp) not read  not read   not read 14,342 and 19,559      not   not read
                                                                                tracks (nnn)           run
-r24 revision B of 20a20c7   ECO stage (rrr)      not read  not read   not read 8,397 tracks (nnn)     not   654,249 um2
-                                                                                                      run   (rrr)
+r24 revision B of 20a20c7   GDS, sign-off (rrr)  +0.205    not read   +0.065   8,397 tracks (nnn)     0     654,722 um2
 =========================== ==================== ========= ========== ======== ====================== ===== ============
 
 (a) the synthesis estimate of the layout. (b) a trial global route outside
@@ -502,6 +501,9 @@ call) was stopped at its antenna round; no sign-off (run record r24).
 r23's k5; rg4's is at the end of its detailed-route stage (635,479 um2 at
 its global route).
 (rrr) ``make revb-views`` in the working build: the same DEF as rg4
-through the detailed-route stage (0 violations); 21 violations after the
-repair stage; cell area at the ECO stage's area recovery; no sign-off run
-recorded (run record r24).
+through the detailed-route stage (0 violations), 21 violations after the
+repair stage and 26 after the ECO stage; a whole sign-off run with
+``--record``: SIGNOFF FAIL psfp_revb, 24 passed, failing on the rtl
+check's reading of the RTL and on the DRC and electrical pending rows with
+nothing under them, with routing, antenna and LVS open; the overflow
+column is rg4's (run record r24).

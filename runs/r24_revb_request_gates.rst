@@ -142,6 +142,83 @@ met and met with 74, 10, 13 and 0 slew and load faults, and its area
 recovery in the fourth round freed nothing: 654,249 um2 of cells before
 and after it (50.2% of the free core).
 
+The ECO stage ended with 26 violations by the router's count (24 shorts
+and 2 spacing faults) and 7 nets over their antenna ratio, with 654,722
+um2 of cells (50.2%); it took 4,727 s. All 26 markers lie where C1 and C4
+meet the west column's SRAM corners, at x 74 to 89 um and y 460 to 540 um
+and 2,028 to 2,106 um, which the router reports as more nets than tracks.
+
+.. image:: r24_routed.png
+   :width: 300
+
+Revision B's routed layout of 20a20c7.
+
 That area is over r23's 640,846 um2: the clock tree stage added 40,372 um2
 against 28,744, the antenna round 8,751 um2 of diodes, and the repair stage
 929 hold buffers, where the gates saved 24,275 um2 in synthesis.
+
+Sign-off and own checks
+-----------------------
+
+The whole sign-off run with ``--record`` of that layout::
+
+    SIGNOFF FAIL psfp_revb (not signed off): 24 passed; failed: rtl, drc,
+      electrical; open: routing, antenna, lvs
+
+- electrical and drc: nothing fails under their pending rows (every slew
+  and load within its limit at every corner, the SRAM address and mask
+  pins among them; no marker of the kit's deck), so those rows are
+  removed;
+- rtl: the check could not read revision B's RTL: its reader gives the
+  request units' word arrays, each word written in an always_ff of its own
+  behind its clock gate, as a memory cell (``$mem_v2``) that no Liberty
+  file holds, and its second reader stops at ``psfp_crc_pkg.sv:17``;
+  equivalence of the netlist with the RTL passes (6 of 6). A pending row
+  now names the mend, which is not made: each gated word held in a
+  register of its own inside its generate block, as the octet counts are;
+- routing: 54 router violations (7 met1, 21 met2, 10 met3 and 16 met4
+  shorts) and 25 shorts; the 54 lie at x 77 to 90 um, y 463 to 468, 533
+  to 536, 2,026 to 2,036 and 2,098 to 2,106 um; LVS: 23 shorts at the same places; antenna: 7 nets on met3,
+  the worst at a ratio of 616.81 against 400;
+- setup +0.205 ns at ss, hold +0.065 ns, 45 of 45 slack items; port
+  register skew 0.319 ns at ss; clock pin slew 146.26 ps at tt at
+  ``g_port[7].u_buffer.u_request.start_slot``, 0 of 11,257 pins over;
+  static drop 0.43% (7.68 mV); power 143.23 mW;
+- mutants 28 of 30 and 19 of 20 caught; the survivors are 9 (the scan
+  enable of a request unit's clock gate held at 0, which no functional run
+  can see), 18 (a length bit of the merge unit) and 107 (the gate-bit
+  queue's count), none of them tried further; coverage 99.69% of lines and
+  99.34% of branches.
+
+No run has been made with the pending rows as they now stand.
+
+Own checks on the same layout:
+
+- utilization 50.2% (654,722 um2): misses the 48% bar by 28,566 um2;
+- region density: west strip 80.8%, table row 83.7%, C2 50.6%, C3 43.5%:
+  misses;
+- scan enable tree: one branch drives 25 input pins, antenna diodes among
+  them, against the tree's fanout of 24: fails (the antenna round's diodes
+  came after the tree kept its two free loads);
+- clock trees: clk_core 4.184 ns of insertion at ss at
+  ``g_port[1].u_buffer.u_request.request_code[0][2]``, behind a request
+  unit's gate, and 0.915 ns of skew, 1.626 ns and 0.401 ns at ff; clk_reg
+  2.680 ns and 0.177 ns at ss, 1.101 ns and 0.114 ns at ff: the insertion
+  delay and the skew at ss miss, the rest passes;
+- the GDS antenna check: 5 islands on met3 with no diffusion joined, the
+  worst at a ratio of 616.8: fails;
+- four-state reset: passes;
+- scan shift: passes, 0 mismatches.
+
+What stays open in revision B
+-----------------------------
+
+The route's 26 markers lie in two places, at the SRAM corners where C1 and
+C4 meet the west strip; an ECO there, or a screen at those corners, was
+not tried. The request units' clock gates close the rest of the route, but
+they put their registers six stages from the clock pin, past the insertion
+delay and skew limits, and with the antenna round's diodes and the repair
+stage's hold buffers they leave the cell area over r23's. A tree in which
+each such gate takes the stage of a leaf buffer, as clk_reg's gate copies
+do, was not tried. The choice of four steps rests on one draw of three.
+
