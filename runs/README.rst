@@ -505,5 +505,7 @@ through the detailed-route stage (0 violations), 21 violations after the
 repair stage and 26 after the ECO stage; a whole sign-off run with
 ``--record``: SIGNOFF FAIL psfp_revb, 24 passed, failing on the rtl
 check's reading of the RTL and on the DRC and electrical pending rows with
-nothing under them, with routing, antenna and LVS open; the overflow
-column is rg4's (run record r24).
+nothing under them, with routing, antenna and LVS open; with those rows
+removed and one for the rtl check added, a second run without ``--record``
+ended in SIGNOFF OPEN psfp_revb, 27 passed; the overflow column is rg4's
+(run record r24).

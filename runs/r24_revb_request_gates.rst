@@ -190,7 +190,13 @@ The whole sign-off run with ``--record`` of that layout::
   queue's count), none of them tried further; coverage 99.69% of lines and
   99.34% of branches.
 
-No run has been made with the pending rows as they now stand.
+A second whole sign-off run, without ``--record``, with the pending rows
+as they now stand::
+
+    SIGNOFF OPEN psfp_revb (not signed off): 27 passed; open: rtl, routing,
+      antenna, lvs
+
+with the same figures.
 
 Own checks on the same layout:
 
