@@ -295,6 +295,9 @@ revision B's settings                                                          t
 changed
 r24 sm10, slew and load     global route (qqq)   not read  not read   not read 12,584 tracks (nnn)    not   638,761 um2
 margins 10%                                                                                           run
+r24 synthesis of revision   synthesis (sss)      not read  not read   not read not run                not   481,629 and
+B with the whole period,                                                                              run   475,666 um2
+or without kept registers                                                                                   (sss)
 r24 rg1 and rg1d8, the      detailed route (ppp) not read  not read   not read 13,870 and 12,686      not   632,138 and
 request units' gates, five                                                     tracks (nnn)           run   632,584 um2
 steps                                                                                                       (qqq)
@@ -500,6 +503,10 @@ call) was stopped at its antenna round; no sign-off (run record r24).
 (qqq) the cell area at the global-route stage, against 640,838 um2 for
 r23's k5; rg4's is at the end of its detailed-route stage (635,479 um2 at
 its global route).
+(sss) standard-cell area of revision B's synthesis before the request
+units' clock gates, against 485,110 um2 with the aim at 85% of the period
+and every register kept; neither was kept, since the registers have to
+pair by name with the RTL (run record r24).
 (rrr) ``make revb-views`` in the working build: the same DEF as rg4
 through the detailed-route stage (0 violations), 21 violations after the
 repair stage and 26 after the ECO stage; a whole sign-off run with

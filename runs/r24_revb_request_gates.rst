@@ -214,7 +214,11 @@ Own checks on the same layout:
 - the GDS antenna check: 5 islands on met3 with no diffusion joined, the
   worst at a ratio of 616.8: fails;
 - four-state reset: passes;
-- scan shift: passes, 0 mismatches.
+- scan shift: passes, 0 mismatches;
+- route-cut check on the global route: 7,155 tracks over in the router's
+  crowded gcells (9,260 on r23's layout, read again on trial k5's global
+  route); the table row's cut is crossed by 1,111 nets against 1,368
+  tracks, and row 2's by 664 against 709.
 
 What stays open in revision B
 -----------------------------
